@@ -1,0 +1,565 @@
+Interface
+=========
+
+Albacete-HTB connects eight host NPUs to four lookup engines. This chapter
+gives every port and register of the block as seen from outside, with the
+outcome wherever two requests meet on one address or resource. All times
+are in cycles of ``clk`` unless ``hclk`` is named. A cycle number *n* at a
+port means the clock edge that ends cycle *n* samples it.
+
+Top ports
+---------
+
+*N* is the host port (0 to 7) and *E* the engine (0 to 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 1.176 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - ``clk`` domain reset, active low
+   * - ``hostN_req_tvalid``, ``hostN_req_tready``, ``hostN_req_tdata``
+     - in, out, in
+     - 1, 1, 128
+     - ``clk``
+     - AXI4-Stream request descriptors
+   * - ``hostN_rsp_tvalid``, ``hostN_rsp_tready``, ``hostN_rsp_tdata``, ``hostN_rsp_tuser``
+     - out, in, out, out
+     - 1, 1, 128, 2
+     - ``clk``
+     - AXI4-Stream responses, in request order
+   * - ``engE_req_valid``, ``engE_req_data``
+     - out
+     - 1, 135
+     - ``clk``
+     - engine request
+   * - ``engE_req_credit``
+     - in
+     - 1
+     - ``clk``
+     - one request credit returned per cycle high
+   * - ``engE_rsp_valid``, ``engE_rsp_data``
+     - in
+     - 1, 135
+     - ``clk``
+     - engine response
+   * - ``engE_rsp_credit``
+     - out
+     - 1
+     - ``clk``
+     - one response credit returned per cycle high
+   * - ``eng_rst_n``
+     - out
+     - 1
+     - ``clk``
+     - engine reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 2.5 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - ``hclk`` domain reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 16, 2, 1, 3, 32, 1
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - out
+     - 1, 32, 1
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 42, 42
+     - ``clk`` or ``hclk``
+     - scan chains; ``scan_out`` is 0 in the RTL
+
+Field formats
+-------------
+
+Request descriptor (``hostN_req_tdata``). Bits not listed are opaque and
+reach the engine unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[6:0]``
+     - class
+     - tenant class, 0 to 127
+   * - ``[19:8]``
+     - bytes
+     - size charged to the buckets, 0 to 4,095 bytes
+
+Host response (``hostN_rsp_tdata``, ``hostN_rsp_tuser``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tuser``
+     - meaning
+     - ``tdata``
+   * - ``2'b00``
+     - result
+     - the engine's result, bits [127:0] of its response
+   * - ``2'b01``
+     - dropped by the class marker (red)
+     - zero
+   * - ``2'b10``
+     - dropped by the aggregate bucket
+     - zero
+
+``2'b11`` is never sent.
+
+Engine request (``engE_req_data``): ``[134:128]`` reorder slot, ``[127:0]``
+the descriptor as received. Engine response (``engE_rsp_data``):
+``[134:128]`` the slot of the request being answered, ``[127:0]`` the result.
+
+Host request port
+-----------------
+
+A descriptor is taken on a cycle in which ``hostN_req_tvalid`` and
+``hostN_req_tready`` are both high. Each port can take one descriptor a
+cycle. ``hostN_req_tready`` is low while any of the following holds:
+
+- the ``clk`` domain is in reset or in the initialization pass;
+- the port's reorder slots are all in use, counting descriptors still in
+  the policing pipeline;
+- the port's admit queue (64 entries) could be full, counting descriptors
+  still in the policing pipeline;
+- a configuration access takes the pipeline slot (one cycle per class
+  access), or a raw state write drains the pipeline (see below).
+
+``hostN_req_tready`` does not depend on ``hostN_req_tvalid``.
+
+Policing
+--------
+
+Each port holds 128 classes. Each class has a two-rate three-color marker in
+color-blind mode: a committed bucket (rate CIR, burst CBS, tokens Tc) and a
+peak bucket (rate PIR, burst PBS, tokens Tp). The port also has one
+aggregate bucket (rate AR, burst AB, tokens Ta).
+
+Tokens count sixteenths of a byte. A rate is in tokens per cycle (0 to
+4,095, that is 0 to 255.94 bytes a cycle). A burst is in bytes (0 to
+65,535) and a bucket holds at most 16 times its burst in tokens. A
+descriptor of *B* bytes needs 16 *B* tokens.
+
+Each descriptor is policed in this order:
+
+1. Both class buckets are refilled for the cycles since the class was last
+   updated, each to at most its burst.
+2. The color is red if Tp < 16 *B*, yellow if Tp >= 16 *B* and
+   Tc < 16 *B*, and green otherwise.
+3. The aggregate bucket, refilled every cycle by AR up to its burst, is
+   tested in the same cycle: the descriptor is admitted when it is green
+   or yellow and Ta >= 16 *B*.
+4. An admitted descriptor takes 16 *B* tokens from Tp, from Tc when green,
+   and from Ta. A dropped descriptor takes nothing.
+5. The class's green byte counter adds *B* when the descriptor is admitted
+   green. The dropped byte counter adds *B* when it is dropped. Yellow
+   admitted descriptors are counted in neither.
+
+Descriptors of one port are policed strictly in the order taken. A
+descriptor sees every update made by the descriptors ahead of it, whatever
+their distance in the pipeline, so two descriptors of one class taken in
+consecutive cycles give exactly the result of policing them one after the
+other, one cycle apart. The aggregate bucket refills by AR in every cycle,
+whether or not a descriptor is policed in it.
+
+The policing decision is registered five cycles after the host input
+register, and the bound is eight.
+
+Time and wrap
+~~~~~~~~~~~~~
+
+Each port has a 16-bit time counter that counts ``clk`` cycles from the end
+of reset and wraps. A class's state records the time of its last update, so
+the elapsed time is known modulo 65,536. Each class also has a two-bit age,
+the number of times bit 15 of the time counter has changed since the stored
+time, saturating at 2. When the age is 2 the class has been idle for more
+than 32,768 cycles, and both its buckets are refilled to their bursts
+without computing the elapsed time.
+
+That is exact only if a bucket fills completely within 32,768 cycles, so
+every rate and burst pair must satisfy burst <= rate x 2,048 (bytes and
+tokens per cycle). A zero rate allows only a zero burst. The slowest rate
+that can carry the largest burst of 65,535 bytes is 32 tokens (2 bytes) a
+cycle. A write that breaks the rule is refused with an AHB ERROR response
+and changes nothing.
+
+Configuration writes and buckets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of a class's committed pair (``CLASS_C``) sets Tc to the new burst.
+A write of the peak pair (``CLASS_P``) sets Tp to the new burst. A write of
+``AGG_CFG`` sets Ta to the new burst. A class access takes one pipeline
+slot, in order with the port's descriptors: descriptors taken before it are
+policed with the old setting, and descriptors taken after it with the new
+one, whatever their class and distance.
+
+After every ``rst_n``, every class has zero rates and bursts, zero tokens
+and zero counters, and the aggregate bucket has zero rate, burst and
+tokens. Every descriptor is therefore dropped by its class until software
+writes a configuration.
+
+Error correction
+~~~~~~~~~~~~~~~~
+
+The configuration and state words of each class are stored with a SEC-DED
+code (56 data bits, 8 check bits, see *Stored words*). The counters are
+not protected.
+
+- A single-bit error is corrected. The corrected word is used and written
+  back, and ``ECC_SINGLE`` counts it.
+- A double-bit error in a configuration word sets that class's
+  configuration to zero rates and bursts. A double-bit error in a state
+  word sets both buckets to zero tokens at the current time. The access
+  that found the error uses the rewritten word, which is written back with
+  valid check bits, and ``ECC_DOUBLE`` counts it.
+- A word that is superseded by a newer update still in the pipeline is
+  not used, and its errors are neither corrected nor counted, because the
+  newer write replaces it.
+
+A configuration write to a class never loses to an older word: a single-bit
+error corrected in a word read before the write is not written back over
+the new setting.
+
+A raw state write (``STATE_HI``) stores 64 bits, check bits included,
+exactly as given. The port first holds ``tready`` low until its policing
+pipeline is empty, writes the word, and holds ``tready`` low for two more
+cycles, so that the next descriptor of that class reads the raw word from
+memory.
+
+Reorder and host responses
+--------------------------
+
+Every descriptor, admitted or dropped, takes the port's next reorder slot
+when it is policed. The port has ``REORDER_ENTRIES`` slots (128), numbered
+from 0 and used in turn. The host sees exactly one response for each
+descriptor, in the order the descriptors were taken: the engine's result
+for an admitted descriptor and a drop notice for a dropped one.
+
+``hostN_rsp_tvalid``, once high, stays high with ``tdata`` and ``tuser``
+unchanged until ``hostN_rsp_tready`` is high. A slot is freed when its
+response is taken by the host.
+
+Latency
+~~~~~~~
+
+A response is *in order* when, in the cycle its engine response is at the
+east pins, every older descriptor of the same port has already been taken
+by the host, except descriptors whose responses reach the east pins in
+that same cycle. With ``hostN_rsp_tready`` held high, an in-order response
+is at the host output at most 8 cycles after its cycle at the east pins.
+The path is three cycles: the east input register, the response crossbar
+into the partition's input register, and the reorder stage into the host
+output register. Up to three responses of the same port from other engines
+can arrive in the same cycle, and the port takes one response a cycle, so
+the worst case is six.
+
+A drop notice for a descriptor whose older descriptors have all been taken
+by the host appears at the host output at most 8 cycles after the
+descriptor was taken, with ``tready`` held high.
+
+Dispatch and scheduling
+-----------------------
+
+An admitted descriptor waits in its port's admit queue (64 entries) until
+the calendar scheduler grants the port. Each grant sends the port's oldest
+admitted descriptor to one engine with its reorder slot.
+
+The scheduler holds 64 calendar slots, each naming a port (``CAL_SLOT``).
+A port is eligible while it has admitted descriptors not yet granted. An
+engine is eligible while it holds a request credit and its order FIFO can
+take another entry. Each cycle the scheduler makes up to four grants, one
+per eligible engine at most, as follows:
+
+1. The four calendar slots from the calendar pointer onward are examined
+   in order. Each names a port. A named port that is eligible and not yet
+   granted in this cycle is granted.
+2. Grants left over go to the other eligible ports not yet granted in this
+   cycle, in round-robin order starting one port after the last port that
+   received a leftover grant.
+3. Engines are assigned to the grants in round-robin order, starting one
+   engine after the last engine assigned.
+4. The calendar pointer advances by four (modulo 64) every cycle.
+
+A port therefore takes at most one grant a cycle, and four ports with
+admitted descriptors always receive four grants when four engines are
+eligible. The calendar decides who goes first when engines are scarce.
+After reset, slot *s* names port *s* mod 8.
+
+Engine interface rules
+----------------------
+
+These rules are required of the engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - request queue in each engine
+     - 16 entries or more
+   * - request credits held by the block after ``eng_rst_n`` rises
+     - 16; no credit pulse is sent at start
+   * - ``engE_req_credit``
+     - high for one cycle for each request the engine removes from its queue
+   * - response credits held by the engine after ``eng_rst_n`` rises
+     - 6; the block sends no credit pulse at start
+   * - ``engE_rsp_credit``
+     - high for one cycle for each entry freed in the engine's response
+       buffer at the top
+   * - credit use
+     - an engine with a response ready sends it at the latest in the cycle
+       after the credit arrives
+   * - order
+     - each engine answers its own requests in the order received and
+       echoes the slot
+   * - reset
+     - the engine is in reset while ``eng_rst_n`` is low
+
+Each engine's response buffer at the top holds six entries. A response for
+an engine with no request outstanding is dropped and counted in
+``ENG_STRAY``. A response whose echoed slot is not awaiting a response at
+its port is dropped, sets the port's slot error and is counted in
+``SLOT_ERRORS``. Recovery from either is by ``rst_n``. Every ``engE_*``
+input is ignored while ``eng_rst_n`` is low.
+
+Any of the six entries of a response buffer can leave, as soon as the
+crossbar serves its port. Each port takes one response a cycle. Among the
+entries for one port, the entry whose slot is the port's oldest awaited
+slot is served first. Otherwise each engine offers its oldest entry for
+the port, and engines are served in round-robin order.
+
+AHB-Lite slave
+--------------
+
+The slave answers 32-bit accesses (``ahb_hsize`` = 2) at word-aligned
+addresses. Every transfer has at least one wait state, since it crosses into
+the ``clk`` domain. An ERROR response takes two cycles with
+``ahb_hresp`` high, as AHB-Lite requires. IDLE and BUSY transfers get a
+zero-wait OKAY response. The following get an ERROR response and have no
+effect:
+
+- any address not in the register map, a write to a read-only register and
+  any read of the broadcast window;
+- any size other than a word, and any unaligned address;
+- a rate and burst pair that breaks the rule under *Time and wrap*, or a
+  nonzero value in bits [31:28] of such a pair;
+- any access except ``STATUS`` while the ``clk`` domain is in reset or in
+  its initialization pass, as seen through a synchronized status.
+
+Register map
+~~~~~~~~~~~~
+
+Port *N*'s registers are at ``N * 0x1000`` plus the offset. A write at
+``0x9000`` plus an offset is made in all eight ports and completes when all
+eight have. The top's registers are at ``0x8000`` onward. *c* is the class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - ``0x000 + 8c``
+     - ``CLASS_C``
+     - RW
+     - [15:0] CBS in bytes, [27:16] CIR in tokens a cycle
+   * - ``0x004 + 8c``
+     - ``CLASS_P``
+     - RW
+     - [15:0] PBS in bytes, [27:16] PIR in tokens a cycle
+   * - ``0x400 + 8c``
+     - ``STATE_LO``
+     - RW
+     - read: bits [31:0] of the class's state word as of the access; write:
+       held for ``STATE_HI``
+   * - ``0x404 + 8c``
+     - ``STATE_HI``
+     - RW
+     - read: bits [63:32] of the state word; write: raw write of the
+       64-bit word {written value, held ``STATE_LO`` value}
+   * - ``0x800 + 8c``
+     - ``GREEN``
+     - RO
+     - green bytes, modulo 2^32
+   * - ``0x804 + 8c``
+     - ``DROPPED``
+     - RO
+     - dropped bytes, modulo 2^32
+   * - ``0xC00``
+     - ``AGG_CFG``
+     - RW
+     - [15:0] AB in bytes, [27:16] AR in tokens a cycle
+   * - ``0xC04``
+     - ``PORT_STATUS``
+     - RO, W1C
+     - [2:0] port number, [3] initialization done, [8] slot error (write 1
+       to clear), [15:9] slot of the first slot error since it was cleared
+   * - ``0xC08``
+     - ``ECC_SINGLE``
+     - RW
+     - [15:0] corrected errors, saturating; a write clears it
+   * - ``0xC0C``
+     - ``ECC_DOUBLE``
+     - RW
+     - [15:0] uncorrectable errors, saturating; a write clears it
+   * - ``0xC10``
+     - ``SLOT_ERRORS``
+     - RW
+     - [15:0] responses dropped for a slot not awaited, saturating; a write
+       clears it
+   * - ``0x8000 + 4s``
+     - ``CAL_SLOT``
+     - RW
+     - [2:0] port named by calendar slot *s* (0 to 63)
+   * - ``0x8100``
+     - ``STATUS``
+     - RO, W1C
+     - [0] ``clk`` domain ready, [1] ``clk`` domain has been reset (sticky,
+       write 1 to clear); answered in the ``hclk`` domain at any time
+   * - ``0x8104``
+     - ``ENG_STRAY``
+     - RW
+     - [15:0] engine responses dropped with no request outstanding,
+       saturating; a write clears it
+   * - ``0x8108``
+     - ``ID``
+     - RO
+     - ``0x48544231``
+
+Unused bits read as zero and are ignored on write. A read of ``STATE_LO``
+or ``STATE_HI`` returns the word as the access computes it in the pipeline:
+corrected, refilled to the time of the access and encoded again.
+
+Stored words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+   * - configuration
+     - [15:0] CBS, [27:16] CIR, [43:28] PBS, [55:44] PIR, [63:56] check
+   * - state
+     - [19:0] Tc, [39:20] Tp, [55:40] time of last update, [63:56] check
+   * - counters
+     - [31:0] green bytes, [63:32] dropped bytes
+
+The check bits form an extended Hamming code. Data bit *j* (0 to 55) has
+position *p(j)*, the *j*-th number in increasing order among 3 to 62 that
+is not a power of two. Bit 62 has position 63 and is always written as
+zero. Check bit *i* (bit 56 + *i*, *i* from 0 to 5) is the exclusive OR of
+the bits whose position has bit *i* set. Bit 63 is the exclusive OR of bits
+0 to 62. On a read, the syndrome *s* is the six recomputed check bits
+exclusive-ORed with the stored ones, and *e* is the exclusive OR of all 64
+bits:
+
+- *s* = 0 and *e* = 0: no error;
+- *e* = 1: a single error at position *s* (bit 63 when *s* = 0, check bit
+  *i* when *s* = 2^*i*), corrected;
+- *s* != 0 and *e* = 0: a double error.
+
+Resets
+------
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+``rst_n`` passes a two-flop synchronizer that asserts at once and releases
+after two ``clk`` edges. It clears policing, queues, reorder state,
+credits, scheduler and calendar. After release each port runs an
+initialization pass of 128 cycles that writes every class's configuration,
+state and counters to the reset values above. Until every port has
+finished:
+
+- ``hostN_req_tready`` is low and ``hostN_rsp_tvalid`` is low;
+- ``eng_rst_n`` is low, no engine request is sent, no credit is returned,
+  and every engine input is ignored;
+- the AHB slave answers every access but ``STATUS`` with ERROR.
+
+``STATUS`` bit 1 is set by the reset and stays set until written with 1.
+Descriptors, responses and credits in flight when ``rst_n`` falls are lost.
+Host and engine ports are usable from the first cycle after
+``eng_rst_n`` rises: a descriptor offered in that cycle is taken when
+``tready`` is high.
+
+``hresetn`` alone
+~~~~~~~~~~~~~~~~~
+
+``hresetn`` returns the AHB slave and its half of the bridge to idle. An
+access that has already crossed into the ``clk`` domain completes there and
+its result is discarded. Host and engine traffic continues. After release,
+the slave issues no request into the ``clk`` domain until the ``clk`` side
+reports idle, and each request carries a sequence bit that its
+acknowledge must echo. An access in the first ``hclk`` cycle after release
+is answered normally, with wait states until the bridge is idle.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two descriptors of one class within the pipeline depth
+     - the second sees the first's update, refilled for the cycles between
+       them
+   * - a configuration write to a class with descriptors in flight
+     - descriptors taken before the write use the old setting, those
+       taken after it the new one
+   * - a corrected word and a newer write to the same class
+     - the newer write is kept
+   * - a response and the retirement of the same slot
+     - a slot retires only after its response has been written, so the
+       response is never lost; a response to a slot that is free or
+       already answered is dropped and counted as a slot error
+   * - two to four engines answering one port in one cycle
+     - all are buffered; the port takes one a cycle, its oldest awaited
+       slot first, then engines in round-robin order
+   * - two calendar slots naming one port in one cycle
+     - the port takes one grant; the other goes to another eligible port
+   * - a broadcast write while a port is busy with a descriptor stream
+     - each port inserts the write in its own stream; the access completes
+       when all eight have done so
+   * - a reset of one domain alone
+     - see *Resets*
+   * - an access in the first cycle after a reset ends
+     - a host descriptor is taken once ``tready`` is high; an AHB access
+       after ``hresetn`` waits, one after ``rst_n`` gets ERROR until the
+       initialization pass ends
