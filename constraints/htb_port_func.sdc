@@ -1,0 +1,63 @@
+set period 1176
+
+# clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the sram macros have a typical view only, so they carry 10% in place of 5%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# the flow reads this file with HTB_SCAN_FREE set, so that scan_en is buffered and the shift paths get hold repair
+if {![info exists ::env(HTB_SCAN_FREE)]} {
+  # scan enable is held low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+# a BUFx4 of the top drives every input and a BUFx8 of the clock tree the clock pin, and each output sees one
+# repeater input and a short wire (2 fF); the timing views are written with HTB_NO_DRIVERS set, since
+# write_timing_model folds the driver into every arc
+if {![info exists ::env(HTB_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 2 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set host_inputs [get_ports {host_req_tvalid host_req_tdata[*] host_rsp_tready}]
+set host_outputs [get_ports {host_req_tready host_rsp_tvalid host_rsp_tdata[*] host_rsp_tuser[*]}]
+set spine_inputs [get_ports {rst_n port_id[*] disp_grant rsp_valid rsp_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set spine_outputs [get_ports {disp_admit disp_valid disp_data[*] rsp_head_slot[*] cfg_done cfg_rdata[*] init_done}]
+
+# host ports
+# the top grants 420 ps outside its pins, and its port buffer with 4 um of wire to the partition edge takes
+# another 50 ps at SS, so 470 ps are gone on entry and must be left on exit
+set_input_delay {*}$outside -max 470 $host_inputs
+set_input_delay {*}$outside -min 0 $host_inputs
+set_output_delay {*}$outside -max 470 $host_outputs
+set_output_delay {*}$outside -min 0 $host_outputs
+
+# spine ports
+# the spine has no register stage, so its crossbars and repeaters deliver 0.6 of the cycle after the top's clock
+# (706 ps), and a registered output crosses the spine to the top's registers in about half a cycle (600 ps)
+# port_id is tied at the top and is timed like a spine input
+set_input_delay {*}$outside -max 706 $spine_inputs
+set_input_delay {*}$outside -min 30 $spine_inputs
+set_output_delay {*}$outside -max 600 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# scan ports
+set_input_delay {*}$outside -max 706 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

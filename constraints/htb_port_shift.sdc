@@ -1,0 +1,54 @@
+set period 10000
+
+# clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the sram macros have a typical view only, so they carry 10% in place of 5%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# scan enable is held high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+# a BUFx4 of the top drives every input and a BUFx8 of the clock tree the clock pin, and each output sees one
+# repeater input and a short wire (2 fF); the timing views are written with HTB_NO_DRIVERS set, since
+# write_timing_model folds the driver into every arc
+if {![info exists ::env(HTB_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 2 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set host_inputs [get_ports {host_req_tvalid host_req_tdata[*] host_rsp_tready}]
+set host_outputs [get_ports {host_req_tready host_rsp_tvalid host_rsp_tdata[*] host_rsp_tuser[*]}]
+set spine_inputs [get_ports {rst_n port_id[*] disp_grant rsp_valid rsp_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set spine_outputs [get_ports {disp_admit disp_valid disp_data[*] rsp_head_slot[*] cfg_done cfg_rdata[*] init_done}]
+
+# functional ports keep their functional budgets, which leave most of the shift cycle unused
+set_input_delay {*}$outside -max 470 $host_inputs
+set_input_delay {*}$outside -min 0 $host_inputs
+set_output_delay {*}$outside -max 470 $host_outputs
+set_output_delay {*}$outside -min 0 $host_outputs
+set_input_delay {*}$outside -max 706 $spine_inputs
+set_input_delay {*}$outside -min 30 $spine_inputs
+set_output_delay {*}$outside -max 600 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# scan ports
+# the chains cross the spine from the top's west edge, which takes half of the shift cycle each way
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
