@@ -60,7 +60,18 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=stress +seed=2",
+      "+test=hazard",
+      "+test=limits",
+      "+test=ecc",
+      "+test=full",
+      "+test=calendar",
+      "+test=crossbar",
+      "+test=reset",
+      "+test=hreset",
+      "+test=ahb"
     ],
     "instance": "dut.u_port0"
   },

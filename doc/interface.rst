@@ -254,8 +254,9 @@ A configuration write to a class never loses to an older word: a single-bit
 error corrected in a word read before the write is not written back over
 the new setting.
 
-A raw state write (``STATE_HI``) stores 64 bits, check bits included,
-exactly as given. The port first holds ``tready`` low until its policing
+A raw state write (``STATE_HI``) or raw configuration write
+(``RAW_CONFIG_HI``) stores 64 bits, check bits included, exactly as given.
+The port first holds ``tready`` low until its policing
 pipeline is empty, writes the word, and holds ``tready`` low for two more
 cycles, so that the next descriptor of that class reads the raw word from
 memory.
@@ -264,7 +265,7 @@ Reorder and host responses
 --------------------------
 
 Every descriptor, admitted or dropped, takes the port's next reorder slot
-when it is policed. The port has ``REORDER_ENTRIES`` slots (128), numbered
+when it is policed. The port has ``REORDER_ENTRIES`` slots (64), numbered
 from 0 and used in turn. The host sees exactly one response for each
 descriptor, in the order the descriptors were taken: the engine's result
 for an admitted descriptor and a drop notice for a dropped one.
@@ -442,6 +443,19 @@ eight have. The top's registers are at ``0x8000`` onward. *c* is the class.
      - RW
      - [15:0] responses dropped for a slot not awaited, saturating; a write
        clears it
+   * - ``0xC14``
+     - ``RAW_CLASS``
+     - RW
+     - [6:0] class of the next raw configuration write
+   * - ``0xC18``
+     - ``RAW_CONFIG_LO``
+     - RW
+     - held for ``RAW_CONFIG_HI``
+   * - ``0xC1C``
+     - ``RAW_CONFIG_HI``
+     - RW
+     - write: raw write of the 64-bit configuration word {written value,
+       ``RAW_CONFIG_LO``} of class ``RAW_CLASS``
    * - ``0x8000 + 4s``
      - ``CAL_SLOT``
      - RW

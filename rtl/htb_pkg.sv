@@ -1,7 +1,7 @@
 package htb_pkg;
 
   // sizing
-  localparam int REORDER_ENTRIES = 128;
+  localparam int REORDER_ENTRIES = 64;
   localparam int NUM_PORTS = 8;
   localparam int NUM_ENGINES = 4;
   localparam int NUM_CLASSES = 128;

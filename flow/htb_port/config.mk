@@ -21,7 +21,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 
 # floorplan
-export PORT_SIDE ?= 105.30
+export PORT_SIDE ?= 103.14
 export PORT_MARGIN = 1.08
 export DIE_AREA = 0 0 $(PORT_SIDE) $(PORT_SIDE)
 PORT_CORE_TOP := $(shell python3 -c 'print(round($(PORT_SIDE) - $(PORT_MARGIN), 3))')

@@ -1,0 +1,28 @@
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and M5 straps in the top's own area, M6 to M9 over everything; bumps land on M9
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 4.712 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 4.712 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1.5
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1.5
+
+# The default via arrays between M6 and M7 put the cuts 34 nm apart and between M8 and M9 too close
+# for the deck, so both get a cut pitch of their own.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# the M6 straps cross each partition and drop onto its M5 supply pins
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells htb_port -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partition -layers {M5 M6}

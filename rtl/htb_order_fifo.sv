@@ -1,0 +1,95 @@
+module htb_order_fifo
+  import htb_pkg::*;
+#(
+  localparam int PORT_W = $clog2(NUM_PORTS),
+  localparam int INDEX_W = $clog2(ORDER_FIFO_DEPTH)
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              push,
+  input  logic [PORT_W-1:0] push_port,
+
+  input  logic              pop,
+  output logic [PORT_W-1:0] head_port,
+  output logic              empty
+);
+
+  // entries collect in a staging row and are written eight at a time, so a row is one
+  // clock-gated register and needs no hold multiplexers
+  localparam int ROW_ENTRIES = 8;
+  localparam int ROWS = ORDER_FIFO_DEPTH / ROW_ENTRIES;
+  localparam int COLUMN_W = $clog2(ROW_ENTRIES);
+
+  logic [INDEX_W:0] write_pointer;
+  logic [INDEX_W:0] read_pointer;
+  logic             full;
+  logic             row_write;
+
+  assign empty = write_pointer == read_pointer;
+  assign full = write_pointer == {~read_pointer[INDEX_W], read_pointer[INDEX_W-1:0]};
+  assign row_write = push && &write_pointer[COLUMN_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // staging row
+  logic [ROW_ENTRIES-2:0][PORT_W-1:0] staging;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < ROW_ENTRIES - 1; c++) begin
+      if (push && write_pointer[COLUMN_W-1:0] == COLUMN_W'(c)) begin
+        staging[c] <= push_port;
+      end
+    end
+  end
+
+  // rows
+  logic [ROWS-1:0][ROW_ENTRIES-1:0][PORT_W-1:0] rows;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic                                 gated_clk;
+    logic [ROW_ENTRIES-1:0][PORT_W-1:0]   row;
+
+    htb_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_write && write_pointer[INDEX_W-1:COLUMN_W] == (INDEX_W - COLUMN_W)'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      row <= {push_port, staging};
+    end
+
+    assign rows[r] = row;
+  end
+
+  // head, from the staging row while the reader is in the row being collected
+  logic [ROW_ENTRIES-1:0][PORT_W-1:0] read_row;
+  logic                               read_staging;
+
+  assign read_staging = read_pointer[INDEX_W:COLUMN_W] == write_pointer[INDEX_W:COLUMN_W];
+  assign read_row = read_staging ? {PORT_W'(0), staging} : rows[read_pointer[INDEX_W-1:COLUMN_W]];
+  assign head_port = read_row[read_pointer[COLUMN_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && full));
+      assert (!(pop && empty));
+    end
+  end
+
+endmodule

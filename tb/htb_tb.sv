@@ -1,0 +1,2143 @@
+module htb_tb;
+
+  import htb_pkg::*;
+  import htb_tb_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  real clk_period = 1.176;
+  real hclk_period = 2.5;
+  real hclk_phase = 0.4;
+  bit hclk_running = 1;
+
+  // host ports
+  logic [NUM_PORTS-1:0]        req_tvalid;
+  logic [NUM_PORTS-1:0]        req_tready;
+  logic [NUM_PORTS-1:0][127:0] req_tdata;
+  logic [NUM_PORTS-1:0]        rsp_tvalid;
+  logic [NUM_PORTS-1:0]        rsp_tready;
+  logic [NUM_PORTS-1:0][127:0] rsp_tdata;
+  logic [NUM_PORTS-1:0][1:0]   rsp_tuser;
+
+  // engine ports
+  logic [NUM_ENGINES-1:0]        eng_req_valid;
+  logic [NUM_ENGINES-1:0][134:0] eng_req_data;
+  logic [NUM_ENGINES-1:0]        eng_req_credit;
+  logic [NUM_ENGINES-1:0]        eng_rsp_valid;
+  logic [NUM_ENGINES-1:0][134:0] eng_rsp_data;
+  logic [NUM_ENGINES-1:0]        eng_rsp_credit;
+  logic                          eng_rst_n;
+
+  // AHB-Lite
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+
+  logic [SCAN_PORTS-1:0] scan_out;
+
+  htb_top dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             ('0),
+    .scan_out            (scan_out),
+    .host0_req_tvalid  (req_tvalid[0]),
+    .host0_req_tready  (req_tready[0]),
+    .host0_req_tdata   (req_tdata[0]),
+    .host0_rsp_tvalid  (rsp_tvalid[0]),
+    .host0_rsp_tready  (rsp_tready[0]),
+    .host0_rsp_tdata   (rsp_tdata[0]),
+    .host0_rsp_tuser   (rsp_tuser[0]),
+    .host1_req_tvalid  (req_tvalid[1]),
+    .host1_req_tready  (req_tready[1]),
+    .host1_req_tdata   (req_tdata[1]),
+    .host1_rsp_tvalid  (rsp_tvalid[1]),
+    .host1_rsp_tready  (rsp_tready[1]),
+    .host1_rsp_tdata   (rsp_tdata[1]),
+    .host1_rsp_tuser   (rsp_tuser[1]),
+    .host2_req_tvalid  (req_tvalid[2]),
+    .host2_req_tready  (req_tready[2]),
+    .host2_req_tdata   (req_tdata[2]),
+    .host2_rsp_tvalid  (rsp_tvalid[2]),
+    .host2_rsp_tready  (rsp_tready[2]),
+    .host2_rsp_tdata   (rsp_tdata[2]),
+    .host2_rsp_tuser   (rsp_tuser[2]),
+    .host3_req_tvalid  (req_tvalid[3]),
+    .host3_req_tready  (req_tready[3]),
+    .host3_req_tdata   (req_tdata[3]),
+    .host3_rsp_tvalid  (rsp_tvalid[3]),
+    .host3_rsp_tready  (rsp_tready[3]),
+    .host3_rsp_tdata   (rsp_tdata[3]),
+    .host3_rsp_tuser   (rsp_tuser[3]),
+    .host4_req_tvalid  (req_tvalid[4]),
+    .host4_req_tready  (req_tready[4]),
+    .host4_req_tdata   (req_tdata[4]),
+    .host4_rsp_tvalid  (rsp_tvalid[4]),
+    .host4_rsp_tready  (rsp_tready[4]),
+    .host4_rsp_tdata   (rsp_tdata[4]),
+    .host4_rsp_tuser   (rsp_tuser[4]),
+    .host5_req_tvalid  (req_tvalid[5]),
+    .host5_req_tready  (req_tready[5]),
+    .host5_req_tdata   (req_tdata[5]),
+    .host5_rsp_tvalid  (rsp_tvalid[5]),
+    .host5_rsp_tready  (rsp_tready[5]),
+    .host5_rsp_tdata   (rsp_tdata[5]),
+    .host5_rsp_tuser   (rsp_tuser[5]),
+    .host6_req_tvalid  (req_tvalid[6]),
+    .host6_req_tready  (req_tready[6]),
+    .host6_req_tdata   (req_tdata[6]),
+    .host6_rsp_tvalid  (rsp_tvalid[6]),
+    .host6_rsp_tready  (rsp_tready[6]),
+    .host6_rsp_tdata   (rsp_tdata[6]),
+    .host6_rsp_tuser   (rsp_tuser[6]),
+    .host7_req_tvalid  (req_tvalid[7]),
+    .host7_req_tready  (req_tready[7]),
+    .host7_req_tdata   (req_tdata[7]),
+    .host7_rsp_tvalid  (rsp_tvalid[7]),
+    .host7_rsp_tready  (rsp_tready[7]),
+    .host7_rsp_tdata   (rsp_tdata[7]),
+    .host7_rsp_tuser   (rsp_tuser[7]),
+    .eng0_req_valid    (eng_req_valid[0]),
+    .eng0_req_data     (eng_req_data[0]),
+    .eng0_req_credit   (eng_req_credit[0]),
+    .eng0_rsp_valid    (eng_rsp_valid[0]),
+    .eng0_rsp_data     (eng_rsp_data[0]),
+    .eng0_rsp_credit   (eng_rsp_credit[0]),
+    .eng1_req_valid    (eng_req_valid[1]),
+    .eng1_req_data     (eng_req_data[1]),
+    .eng1_req_credit   (eng_req_credit[1]),
+    .eng1_rsp_valid    (eng_rsp_valid[1]),
+    .eng1_rsp_data     (eng_rsp_data[1]),
+    .eng1_rsp_credit   (eng_rsp_credit[1]),
+    .eng2_req_valid    (eng_req_valid[2]),
+    .eng2_req_data     (eng_req_data[2]),
+    .eng2_req_credit   (eng_req_credit[2]),
+    .eng2_rsp_valid    (eng_rsp_valid[2]),
+    .eng2_rsp_data     (eng_rsp_data[2]),
+    .eng2_rsp_credit   (eng_rsp_credit[2]),
+    .eng3_req_valid    (eng_req_valid[3]),
+    .eng3_req_data     (eng_req_data[3]),
+    .eng3_req_credit   (eng_req_credit[3]),
+    .eng3_rsp_valid    (eng_rsp_valid[3]),
+    .eng3_rsp_data     (eng_rsp_data[3]),
+    .eng3_rsp_credit   (eng_rsp_credit[3]),
+    .eng_rst_n           (eng_rst_n),
+    .hclk                (hclk),
+    .hresetn             (hresetn),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hready),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hrdata          (ahb_hrdata),
+    .ahb_hresp           (ahb_hresp)
+  );
+
+  htb_tb_hosts u_hosts (
+    .clk        (clk),
+    .req_tvalid (req_tvalid),
+    .req_tready (req_tready),
+    .req_tdata  (req_tdata),
+    .rsp_tready (rsp_tready)
+  );
+
+  htb_tb_engines u_engines (
+    .clk        (clk),
+    .eng_rst_n  (eng_rst_n),
+    .req_valid  (eng_req_valid),
+    .req_data   (eng_req_data),
+    .req_credit (eng_req_credit),
+    .rsp_valid  (eng_rsp_valid),
+    .rsp_data   (eng_rsp_data),
+    .rsp_credit (eng_rsp_credit)
+  );
+
+  htb_tb_ahb u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  htb_tb_scoreboard u_score (
+    .clk            (clk),
+    .eng_rst_n      (eng_rst_n),
+    .req_tvalid     (req_tvalid),
+    .req_tready     (req_tready),
+    .req_tdata      (req_tdata),
+    .rsp_tvalid     (rsp_tvalid),
+    .rsp_tready     (rsp_tready),
+    .rsp_tdata      (rsp_tdata),
+    .rsp_tuser      (rsp_tuser),
+    .eng_req_valid  (eng_req_valid),
+    .eng_req_data   (eng_req_data),
+    .eng_rsp_valid  (eng_rsp_valid),
+    .eng_rsp_data   (eng_rsp_data),
+    .eng_rsp_credit (eng_rsp_credit)
+  );
+
+  htb_tb_calendar u_calendar (
+    .clk           (clk),
+    .eng_req_valid (eng_req_valid),
+    .eng_req_data  (eng_req_data)
+  );
+
+  // Loops in the tests carry unroll_disable, because Verilator otherwise unrolls them with every task
+  // inlined in each copy and the generated C++ takes many minutes to compile.
+
+  // run state
+  string test = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  longint watchdog = 20000;
+  longint first_error = -1;
+  longint unsigned random_state = 64'h1234_5678_9abc_def1;
+  longint release_cycle = 0;
+  int worst_init = 0;
+  int calendar_shadow [CALENDAR_SLOTS];
+  bit ahb_stop = 0;
+  bit ahb_running = 0;
+  int ahb_done = 0;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic longint cycle();
+    return u_score.cycle;
+  endfunction
+
+  function automatic int error_total();
+    return errors + u_score.errors + u_engines.errors + u_ahb.errors + u_calendar.errors;
+  endfunction
+
+  function automatic void check(bit ok, string message);
+    if (!ok) begin
+      errors++;
+      $display("ERROR cycle %0d: %s", cycle(), message);
+    end
+  endfunction
+
+  task automatic fail(string message);
+    $display("ERROR cycle %0d: %s", cycle(), message);
+    $display("BENCH FAIL: %s", message);
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // hclk is near 2.5 ns with a small jitter, so its phase against clk keeps moving
+  initial begin
+    #(hclk_phase);
+    forever begin
+      #(hclk_period / 2.0 + 0.001 * (real'(random32() % 9) - 4.0));
+      if (hclk_running || hclk) begin
+        hclk = ~hclk;
+      end
+    end
+  end
+
+  // stop soon after the first error, and on the watchdog
+  always @(posedge clk) begin
+    if (error_total() > 0 && first_error < 0) begin
+      first_error = cycle();
+    end
+    if (first_error >= 0 && cycle() > first_error + 40) begin
+      $display("BENCH FAIL: %0d errors, the first at cycle %0d", error_total(), first_error);
+      $finish;
+    end
+    if (cycle() > watchdog) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle()));
+    end
+  end
+
+  // polled on the falling edge, after the scoreboard has counted the rising one
+  task automatic wait_cycle(longint target);
+    while (cycle() < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_until_four(int limit);
+    int count;
+    count = 0;
+    do begin
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        fail("four requests in one cycle never seen");
+      end
+    end while (eng_req_valid != 4'hf);
+  endtask
+
+  task automatic wait_faults(int count, int limit);
+    int waited;
+    waited = 0;
+    while (u_score.slot_faults < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        u_score.show_ports();
+        u_engines.show();
+        fail("bench: the response with a wrong slot was never sent");
+      end
+    end
+  endtask
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic hclocks(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // register access; the AHB model runs each command in its own process, which keeps every call site small
+  task automatic access(int kind, bit is_write, logic [15:0] address, logic [31:0] data, logic [2:0] size);
+    int ticket;
+    ticket = u_ahb.submit(kind, is_write, address, data, size);
+    while (u_ahb.completed < ticket) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic write(logic [15:0] address, logic [31:0] data);
+    access(u_ahb.WRITE, 1'b1, address, data, 3'd2);
+    check(!u_ahb.failed, $sformatf("write %h = %h answered ERROR", address, data));
+  endtask
+
+  task automatic read(logic [15:0] address, output logic [31:0] data);
+    access(u_ahb.READ, 1'b0, address, 32'd0, 3'd2);
+    data = u_ahb.rdata;
+    check(!u_ahb.failed, $sformatf("read %h answered ERROR", address));
+  endtask
+
+  task automatic expect_read(logic [15:0] address, logic [31:0] expected);
+    access(u_ahb.READ, 1'b0, address, 32'd0, 3'd2);
+    check(!u_ahb.failed && u_ahb.rdata == expected,
+          $sformatf("read %h = %h%s, expected %h", address, u_ahb.rdata, u_ahb.failed ? " with ERROR" : "", expected));
+  endtask
+
+  task automatic expect_error(bit is_write, logic [15:0] address, logic [31:0] data, logic [2:0] size);
+    access(is_write ? u_ahb.WRITE : u_ahb.READ, is_write, address, data, size);
+    check(u_ahb.failed, $sformatf("%s %h size %0d answered OKAY, expected ERROR", is_write ? "write" : "read", address, size));
+  endtask
+
+  function automatic logic [15:0] base_of(int port);
+    return port < 0 ? BROADCAST : port_base(port);
+  endfunction
+
+  // configuration with the model kept alongside; port -1 is the broadcast window
+  task automatic configure_class(int port, int cls, int committed_burst, int committed_rate, int peak_burst, int peak_rate);
+    write(base_of(port) + class_c(cls), rate_pair(committed_burst, committed_rate));
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (port < 0 || p == port) begin
+        u_score.set_class_c(p, cls, committed_burst, committed_rate);
+      end
+    end
+    write(base_of(port) + class_p(cls), rate_pair(peak_burst, peak_rate));
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (port < 0 || p == port) begin
+        u_score.set_class_p(p, cls, peak_burst, peak_rate);
+      end
+    end
+  endtask
+
+  task automatic configure_aggregate(int port, int burst, int rate);
+    write(base_of(port) + 16'hc00, rate_pair(burst, rate));
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (port < 0 || p == port) begin
+        u_score.set_aggregate(p, burst, rate);
+      end
+    end
+  endtask
+
+  // a legal pair with a random rate
+  function automatic void random_pair(output int burst, output int rate, input int rate_low, input int rate_high, input int burst_high);
+    longint limit;
+    rate = random_range(rate_low, rate_high);
+    limit = longint'(rate) * 2048;
+    if (limit > burst_high) begin
+      limit = burst_high;
+    end
+    burst = random_range(0, int'(limit));
+  endfunction
+
+  // a class access whose pipeline slot is found in a busy stream
+  task automatic slotted_write(int port, int kind, int cls, int burst, int rate);
+    logic [15:0] offset;
+    offset = kind == SLOT_WRITE_C ? class_c(cls) : class_p(cls);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (port < 0 || p == port) begin
+        u_score.expect_slot(p, kind, cls, burst, rate);
+      end
+    end
+    write(base_of(port) + offset, rate_pair(burst, rate));
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (port < 0 || p == port) begin
+        check(u_score.slot_cycle[p] >= 0, $sformatf("port %0d: no cycle with tready low for the class access", p));
+        u_score.settle_slot(p);
+      end
+    end
+  endtask
+
+  task automatic slotted_counter_read(int port, int cls, bit is_green);
+    logic [31:0] value;
+    u_score.expect_slot(port, SLOT_READ, cls, 0, 0);
+    read(port_base(port) + (is_green ? green(cls) : dropped(cls)), value);
+    if (u_score.slot_cycle[port] >= 0) begin
+      check(value == (is_green ? u_score.slot_green[port] : u_score.slot_dropped[port]),
+            $sformatf("port %0d class %0d %s read in the stream = %0d, expected %0d", port, cls, is_green ? "GREEN" : "DROPPED",
+                      value, is_green ? u_score.slot_green[port] : u_score.slot_dropped[port]));
+    end else begin
+      check(0, $sformatf("port %0d: no cycle with tready low for the counter read", port));
+    end
+    u_score.slot_kind[port] = SLOT_NONE;
+  endtask
+
+  task automatic check_counters(int port, int cls);
+    expect_read(port_base(port) + green(cls), u_score.green_bytes[port][cls]);
+    expect_read(port_base(port) + dropped(cls), u_score.dropped_bytes[port][cls]);
+  endtask
+
+  // raw state writes and reads
+  task automatic raw_write(int port, int cls, logic [63:0] word);
+    write(port_base(port) + state_lo(cls), word[31:0]);
+    write(port_base(port) + state_hi(cls), word[63:32]);
+  endtask
+
+  task automatic raw_config(int port, int cls, logic [63:0] word);
+    write(port_base(port) + RAW_CLASS, 32'(cls));
+    write(port_base(port) + RAW_CONFIG_LO, word[31:0]);
+    write(port_base(port) + RAW_CONFIG_HI, word[63:32]);
+  endtask
+
+  task automatic read_state(int port, int cls, output logic [31:0] high, output logic [31:0] low);
+    read(port_base(port) + state_hi(cls), high);
+    read(port_base(port) + state_lo(cls), low);
+  endtask
+
+  // the high half of a word names its own time, so its check bits can be checked from the expected tokens
+  function automatic void check_state_high(logic [31:0] high, longint committed, longint peak, string what);
+    logic [63:0] word;
+    word = state_word(int'(committed), int'(peak), int'(high[23:8]));
+    check(high == word[63:32], $sformatf("%s: STATE_HI %h, expected %h for Tc %0d Tp %0d", what, high, word[63:32], committed, peak));
+  endfunction
+
+  // hosts and engines
+  task automatic hosts_random(int valid, int low, int high, int fewest, int most);
+    /* verilator unroll_disable */
+        for (int p = 0; p < NUM_PORTS; p++) begin
+      u_hosts.setup(p, 1, valid, low, high, fewest, most);
+    end
+  endtask
+
+  task automatic hosts_ready(int percent, int permille, int length);
+    /* verilator unroll_disable */
+        for (int p = 0; p < NUM_PORTS; p++) begin
+      u_hosts.ready(p, percent, permille, length);
+    end
+  endtask
+
+  task automatic stop_hosts();
+    /* verilator unroll_disable */
+        for (int p = 0; p < NUM_PORTS; p++) begin
+      u_hosts.enable[p] = 0;
+    end
+  endtask
+
+  // the status flags are updated on the rising edge, so none is trusted before two edges have passed
+  task automatic wait_scripts(int limit);
+    int count;
+    count = 0;
+    do begin
+      @(negedge clk);
+      count++;
+      if (count > limit) begin
+        u_score.show_ports();
+        u_hosts.show();
+        fail("host scripts not taken in time");
+      end
+    end while (count < 2 || !u_hosts.quiet_now);
+  endtask
+
+  task automatic drain(int limit);
+    int count;
+    stop_hosts();
+    hosts_ready(100, 0, 1);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.stall[e] = 0;
+      u_engines.hold[e] = 0;
+    end
+    count = 0;
+    do begin
+      @(negedge clk);
+      count++;
+      if (count > limit) begin
+        u_score.show_ports();
+        u_engines.show();
+        fail("traffic does not drain");
+      end
+    end while (count < 2 || !(u_hosts.quiet_now && u_score.idle_now && u_engines.idle_now));
+    clocks(4);
+  endtask
+
+  // resets
+  task automatic wait_ready(longint since);
+    while (!eng_rst_n) begin
+      @(posedge clk);
+      if (cycle() - since > 400) begin
+        fail("eng_rst_n still low 400 cycles after rst_n rose");
+      end
+    end
+    if (int'(cycle() - since) > worst_init) begin
+      worst_init = int'(cycle() - since);
+    end
+  endtask
+
+  task automatic power_up();
+    logic [31:0] value;
+    u_score.begin_reset();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    clocks(10);
+    #(0.37);
+    hresetn = 1'b1;
+    hclocks(3);
+    #(0.21 + 0.01 * real'(seed % 50));
+    rst_n = 1'b1;
+    release_cycle = cycle();
+
+    // the initialization pass answers ERROR to all but STATUS
+    expect_error(1'b0, port_base(int'(seed % 8)) + class_c(3), 32'd0, 3'd2);
+    read(STATUS, value);
+    if (!eng_rst_n) begin
+      check(value[1:0] == 2'b10, $sformatf("STATUS %h during the initialization pass", value));
+    end
+    wait_ready(release_cycle);
+    /* verilator unroll_disable */
+    for (int s = 0; s < CALENDAR_SLOTS; s++) begin
+      calendar_shadow[s] = s % NUM_PORTS;
+    end
+  endtask
+
+  task automatic assert_reset();
+    #(0.05 + 0.001 * real'(random32() % 1000));
+    rst_n = 1'b0;
+    $display("rst_n falls at cycle %0d", cycle());
+    u_score.begin_reset();
+    u_hosts.abandon();
+  endtask
+
+  task automatic release_reset();
+    #(0.05 + 0.001 * real'(random32() % 1000));
+    rst_n = 1'b1;
+    release_cycle = cycle();
+    $display("rst_n rises at cycle %0d", cycle());
+  endtask
+
+  task automatic report();
+    $display("descriptors %0d, engine requests %0d, engine responses %0d", u_score.total_taken, u_score.total_requests, u_score.total_responses);
+    $display("outcomes: green %0d, yellow %0d, dropped %0d", u_score.outcome_count[0], u_score.outcome_count[1], u_score.outcome_count[2]);
+    $display("latency bound checked on %0d in-order responses (worst %0d cycles) and %0d drop notices (worst %0d cycles)",
+             u_score.checked_in_order, u_score.worst_in_order, u_score.checked_drops, u_score.worst_drop);
+    $display("same-class distances 1..7: %0d %0d %0d %0d %0d %0d %0d", u_score.distance_seen[1], u_score.distance_seen[2],
+             u_score.distance_seen[3], u_score.distance_seen[4], u_score.distance_seen[5], u_score.distance_seen[6], u_score.distance_seen[7]);
+    $display("AHB accesses %0d, longest initialization %0d cycles, reset at the pins after %0d cycles", u_ahb.accesses, worst_init,
+             u_score.worst_reset_lag);
+    $display("FIGURE cycles %0d", cycle());
+  endtask
+
+  task automatic pass();
+    u_score.final_check();
+    report();
+    if (error_total() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_total());
+    end
+    $finish;
+  endtask
+
+  // sustained workload: every port offers one descriptor a cycle and about half pass the aggregate bucket
+  task automatic test_workload();
+    longint start;
+    longint taken;
+    longint requests;
+    longint responses;
+    int window;
+    window = 3000;
+    watchdog = 12000;
+    power_up();
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 2 + 4 * e, e % 2, 100);
+    end
+    /* verilator unroll_disable */
+    for (int c = 0; c < 16; c++) begin
+      if (c < 8) begin
+        configure_class(-1, c, 4096, 48, 8192, 160);
+      end else if (c < 14) begin
+        configure_class(-1, c, 1024, 20, 8192, 160);
+      end else begin
+        configure_class(-1, c, 256, 8, 512, 24);
+      end
+    end
+    configure_aggregate(-1, 192, 430);
+    hosts_ready(100, 0, 1);
+    hosts_random(100, 0, 15, 32, 96);
+    clocks(500);
+
+    start = cycle();
+    taken = u_score.total_taken;
+    requests = u_score.total_requests;
+    responses = u_score.total_responses;
+    clocks(window);
+    $display("FIGURE policed_per_cycle %0.3f", real'(u_score.total_taken - taken) / real'(cycle() - start));
+    $display("FIGURE dispatched_per_cycle %0.3f", real'(u_score.total_requests - requests) / real'(cycle() - start));
+    $display("FIGURE responses_per_cycle %0.3f", real'(u_score.total_responses - responses) / real'(cycle() - start));
+    drain(3000);
+    pass();
+  endtask
+
+  // random traffic with backpressure on both sides and register traffic in between
+  task automatic test_random(int variant);
+    int burst;
+    int rate;
+    int peak_burst;
+    int peak_rate;
+    int classes;
+    watchdog = 40000;
+    power_up();
+    classes = 12;
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, random_range(1, 24), random_range(0, 8), random_range(40, 100));
+    end
+    /* verilator unroll_disable */
+    for (int c = 0; c < classes; c++) begin
+      random_pair(burst, rate, 0, 600, 8000);
+      random_pair(peak_burst, peak_rate, rate, 1200, 16000);
+      configure_class(-1, c, burst, rate, peak_burst, peak_rate);
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      random_pair(burst, rate, 200, 3000, 6000);
+      configure_aggregate(p, burst, rate);
+    end
+    if (variant == 1) begin
+      hosts_ready(85, 4, 40);
+      /* verilator unroll_disable */
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        u_hosts.setup(p, 1, random_range(30, 100), 0, classes - 1, 1, 300);
+      end
+    end else begin
+      hosts_ready(60, 10, 80);
+      /* verilator unroll_disable */
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        u_hosts.setup(p, 1, random_range(60, 100), 0, classes - 1, 0, 2000);
+      end
+    end
+    fork
+      register_traffic(classes, variant == 1 ? 0 : 8);
+    join_none
+    clocks(variant == 1 ? 6000 : 4000);
+    ahb_stop = 1;
+    while (ahb_running) begin
+      @(posedge hclk);
+    end
+    drain(8000);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) begin
+      check_counters(i, random_range(0, classes - 1));
+    end
+    pass();
+  endtask
+
+  // register accesses while traffic runs
+  task automatic register_traffic(int classes, int gap);
+    logic [31:0] value;
+    logic [31:0] previous;
+    int kind;
+    int p;
+    int c;
+    int s;
+    int burst;
+    int rate;
+    bit is_green;
+    ahb_running = 1;
+    while (!ahb_stop) begin
+      kind = random_range(0, 99);
+      p = random_range(0, NUM_PORTS - 1);
+      c = random_range(0, classes - 1);
+      if (kind < 30) begin
+        is_green = random32() % 2 == 1;
+        previous = is_green ? u_score.green_bytes[p][c] : u_score.dropped_bytes[p][c];
+        u_score.watch(p, c);
+        read(port_base(p) + (is_green ? green(c) : dropped(c)), value);
+        check(u_score.watched(p, is_green, value, previous),
+              $sformatf("port %0d class %0d %s = %0d, a value the counter never had during the read", p, c, is_green ? "GREEN" : "DROPPED", value));
+      end else if (kind < 40) begin
+        if (random32() % 2 == 1) begin
+          expect_read(port_base(p) + class_c(c), rate_pair(u_score.cbs[p][c], u_score.cir[p][c]));
+        end else begin
+          expect_read(port_base(p) + class_p(c), rate_pair(u_score.pbs[p][c], u_score.pir[p][c]));
+        end
+      end else if (kind < 52) begin
+        c = random_range(100, 127);
+        random_pair(burst, rate, 0, 4095, 65535);
+        if (random32() % 3 == 0) begin
+          write(BROADCAST + class_c(c), rate_pair(burst, rate));
+          expect_read(port_base(p) + class_c(c), rate_pair(burst, rate));
+        end else begin
+          write(port_base(p) + class_p(c), rate_pair(burst, rate));
+          expect_read(port_base(p) + class_p(c), rate_pair(burst, rate));
+        end
+      end else if (kind < 60) begin
+        s = random_range(0, CALENDAR_SLOTS - 1);
+        calendar_shadow[s] = random_range(0, NUM_PORTS - 1);
+        write(CAL_BASE + 16'(4 * s), 32'(calendar_shadow[s]) | (random32() & 32'hffff_fff8));
+        expect_read(CAL_BASE + 16'(4 * s), 32'(calendar_shadow[s]));
+      end else if (kind < 72) begin
+        case (random_range(0, 7))
+          0: expect_read(port_base(p) + 16'hc00, rate_pair(u_score.ab[p], u_score.ar[p]));
+          1: expect_read(port_base(p) + 16'hc04, 32'(p) | 32'h8);
+          2: expect_read(port_base(p) + 16'hc08, 32'd0);
+          3: expect_read(port_base(p) + 16'hc0c, 32'd0);
+          4: expect_read(port_base(p) + 16'hc10, 32'd0);
+          5: expect_read(ID, ID_VALUE);
+          6: begin
+            read(STATUS, value);
+            check(value[0] == 1'b1, $sformatf("STATUS %h while running", value));
+          end
+          default: begin
+            s = random_range(0, CALENDAR_SLOTS - 1);
+            expect_read(CAL_BASE + 16'(4 * s), 32'(calendar_shadow[s]));
+          end
+        endcase
+      end else if (kind < 80) begin
+        read(port_base(p) + (random32() % 2 == 1 ? state_lo(c) : state_hi(c)), value);
+      end else if (kind < 88) begin
+        access(random32() % 2 == 1 ? u_ahb.BUSY_TRANSFER : u_ahb.IDLE_TRANSFER, 1'b1, port_base(p) + class_c(c), 32'd0, 3'd2);
+      end else if (kind < 94) begin
+        case (random_range(0, 3))
+          0: expect_error(1'b0, port_base(p) + 16'hc20 + 16'(4 * random_range(0, 200)), 32'd0, 3'd2);
+          1: expect_error(1'b1, port_base(p) + green(c), 32'd1, 3'd2);
+          2: expect_error(1'b0, port_base(p) + class_c(c), 32'd0, 3'(random_range(0, 1)));
+          default: expect_error(1'b0, BROADCAST + class_c(c), 32'd0, 3'd2);
+        endcase
+      end else begin
+        hclocks(random_range(0, 20));
+      end
+      ahb_done++;
+      hclocks(gap);
+    end
+    ahb_running = 0;
+  endtask
+
+  // same-class descriptors at every distance inside the pipeline, counters and class writes in the stream
+  task automatic test_hazard();
+    int cls;
+    watchdog = 30000;
+    power_up();
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 1 + 2 * e, 1, 100);
+    end
+    configure_class(-1, 0, 64, 20, 128, 40);
+    configure_class(-1, 1, 40, 8, 100, 30);
+    configure_class(-1, 2, 200, 60, 200, 60);
+    configure_class(-1, 3, 0, 0, 150, 25);
+    configure_aggregate(-1, 160, 90);
+    hosts_ready(100, 0, 1);
+
+    // distances 1 to 7 between descriptors of one class
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 500; i++) begin
+        cls = random_range(0, 99) < 40 + 5 * p ? 0 : random_range(1, 3);
+        u_hosts.push(p, cls, random_range(1, 64));
+        if (random_range(0, 99) < 25) begin
+          u_hosts.push_idle(p, random_range(1, 3));
+        end
+      end
+      u_hosts.scripted(p);
+    end
+    wait_scripts(3000);
+    drain(2000);
+    /* verilator unroll_disable */
+    for (int d = 1; d <= 7; d++) begin
+      check(u_score.distance_seen[d] >= 40, $sformatf("only %0d same-class pairs at distance %0d", u_score.distance_seen[d], d));
+    end
+
+    // isolated descriptors, so that every drop notice and every response is bound by the latency limit
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 50; i++) begin
+        u_hosts.push(p, random_range(0, 3), random_range(1, 150));
+        u_hosts.push_idle(p, random_range(24, 40));
+      end
+      u_hosts.scripted(p);
+    end
+    wait_scripts(3000);
+    drain(2000);
+    check(u_score.checked_drops >= 50, $sformatf("only %0d drop notices checked against the bound", u_score.checked_drops));
+
+    // one class every cycle, with counter reads placed in the stream
+    configure_class(-1, 9, 300, 40, 600, 80);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 300; i++) begin
+        u_hosts.push(p, 9, random_range(1, 80));
+      end
+      u_hosts.scripted(p);
+    end
+    clocks(20);
+    slotted_counter_read(1, 9, 1'b1);
+    slotted_counter_read(6, 9, 1'b0);
+    slotted_counter_read(3, 9, 1'b1);
+    wait_scripts(3000);
+    drain(2000);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_counters(p, 9);
+    end
+
+    // class writes in a stream take effect exactly between two descriptors
+    configure_class(-1, 4, 100, 30, 300, 60);
+    configure_class(-1, 5, 100, 30, 200, 50);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 400; i++) begin
+        u_hosts.push(p, random_range(0, 99) < 70 ? 5 : 4, random_range(1, 40));
+      end
+      u_hosts.scripted(p);
+    end
+    clocks(10);
+    slotted_write(-1, SLOT_WRITE_C, 5, 50, 10);
+    slotted_write(-1, SLOT_WRITE_P, 5, 120, 70);
+    slotted_write(3, SLOT_WRITE_C, 5, 400, 100);
+    slotted_write(5, SLOT_WRITE_P, 4, 1000, 300);
+    wait_scripts(3000);
+    drain(2000);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p += 7) begin
+      /* verilator unroll_disable */
+      for (int c = 0; c < 4; c++) begin
+        check_counters(p, c);
+      end
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_counters(p, 5);
+    end
+    pass();
+  endtask
+
+  // policer limits: empty and full buckets, rate and size extremes, and idle times past the time counter wrap
+  task automatic test_limits();
+    int first;
+    longint emptied [5];
+    logic [31:0] high;
+    logic [31:0] low;
+    longint full;
+    watchdog = 90000;
+    full = 65535 * 16;
+    power_up();
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 2 + e, 0, 100);
+    end
+    hosts_ready(100, 0, 1);
+
+    // nothing configured: every descriptor is red
+    u_hosts.push(0, 1, 1);
+    u_hosts.push(0, 1, 100);
+    u_hosts.push(0, 1, 4095);
+    u_hosts.push(0, 1, 50);
+    u_hosts.push(0, 1, 50);
+    u_hosts.scripted(0);
+    wait_scripts(200);
+    drain(200);
+    check_counters(0, 1);
+
+    // the class passes and the aggregate bucket is empty
+    configure_class(0, 2, 65535, 4095, 65535, 4095);
+    u_hosts.push(0, 2, 1);
+    u_hosts.push(0, 2, 0);
+    u_hosts.push(0, 2, 10);
+    u_hosts.push(0, 2, 0);
+    u_hosts.scripted(0);
+    wait_scripts(200);
+    drain(200);
+
+    // rate and size extremes against a full aggregate bucket
+    configure_aggregate(0, 65535, 4095);
+    configure_class(0, 3, 65535, 32, 65535, 32);
+    configure_class(0, 4, 2048, 1, 4096, 2);
+    configure_class(0, 6, 0, 0, 65535, 4095);
+    configure_class(0, 7, 0, 4095, 65535, 4095);
+    configure_class(0, 8, 100, 1, 100, 1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 40; i++) begin
+      u_hosts.push(0, 2, 4095);
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 20; i++) begin
+      u_hosts.push(0, 3, 4095);
+    end
+    u_hosts.push_idle(0, 300);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 30; i++) begin
+      u_hosts.push(0, 4, random_range(1, 2048));
+      u_hosts.push_idle(0, random_range(0, 40));
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) begin
+      u_hosts.push(0, 6, i == 3 ? 0 : random_range(1, 4095));
+      u_hosts.push(0, 7, i == 2 ? 0 : random_range(1, 4095));
+    end
+    u_hosts.push(0, 8, 100);
+    u_hosts.push(0, 8, 1);
+    u_hosts.push_idle(0, 15);
+    u_hosts.push(0, 8, 1);
+    u_hosts.push(0, 8, 1);
+    u_hosts.push_idle(0, 300);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 20; i++) begin
+      u_hosts.push(0, 2, 4095);
+    end
+    u_hosts.scripted(0);
+    wait_scripts(2000);
+    drain(500);
+    /* verilator unroll_disable */
+    for (int c = 2; c <= 8; c++) begin
+      check_counters(0, c);
+    end
+
+    // aggregate extremes
+    configure_class(1, 2, 65535, 4095, 65535, 4095);
+    configure_aggregate(1, 2048, 1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 30; i++) begin
+      u_hosts.push(1, 2, 100);
+    end
+    u_hosts.push_idle(1, 200);
+    u_hosts.push(1, 2, 10);
+    u_hosts.push(1, 2, 100);
+    u_hosts.scripted(1);
+    wait_scripts(500);
+    drain(500);
+    configure_aggregate(1, 0, 4095);
+    u_hosts.push(1, 2, 1);
+    u_hosts.push(1, 2, 0);
+    u_hosts.push(1, 2, 4095);
+    u_hosts.scripted(1);
+    wait_scripts(200);
+    drain(200);
+    check_counters(1, 2);
+
+    // pairs at the edge of the rule
+    expect_error(1'b1, port_base(5) + class_c(10), rate_pair(65535, 31), 3'd2);
+    write(port_base(5) + class_c(10), rate_pair(65535, 32));
+    expect_error(1'b1, port_base(5) + class_p(10), rate_pair(2049, 1), 3'd2);
+    write(port_base(5) + class_p(10), rate_pair(2048, 1));
+    expect_error(1'b1, port_base(5) + 16'hc00, rate_pair(1, 0), 3'd2);
+    expect_read(port_base(5) + class_c(10), rate_pair(65535, 32));
+    expect_read(port_base(5) + class_p(10), rate_pair(2048, 1));
+    expect_read(port_base(5) + 16'hc00, 32'd0);
+
+    // idle past the wrap of the 16-bit time counter; class 24 idles exactly 65,536 cycles
+    configure_aggregate(2, 65535, 4095);
+    /* verilator unroll_disable */
+    for (int c = 20; c <= 25; c++) begin
+      configure_class(2, c, 65535, 32, 65535, 32);
+    end
+    empty_class(2, 20);
+    emptied[0] = u_score.last_class_take[2][20];
+    empty_class(2, 25);
+    wait_cycle(emptied[0] + 100);
+    empty_class(2, 24);
+    emptied[4] = u_score.last_class_take[2][24];
+    hclk_running = 0;
+    wait_cycle(emptied[0] + 8000);
+    empty_class(2, 21);
+    wait_cycle(emptied[0] + 25000);
+    empty_class(2, 22);
+    wait_cycle(emptied[0] + 33000);
+    empty_class(2, 23);
+    wait_cycle(emptied[4] + 65536 - 2);
+    u_hosts.push(2, 24, 4095);
+    u_hosts.push(2, 20, 4095);
+    u_hosts.push(2, 21, 4095);
+    u_hosts.push(2, 22, 4095);
+    u_hosts.push(2, 23, 4095);
+    u_hosts.scripted(2);
+    hclk_running = 1;
+    wait_scripts(100);
+    check(u_score.last_class_take[2][24] == emptied[4] + 65536,
+          $sformatf("class 24 idled %0d cycles, not 65,536", u_score.last_class_take[2][24] - emptied[4]));
+    /* verilator unroll_disable */
+    for (int i = 0; i < 5; i++) begin
+      check(u_score.status_of(2, u_score.taken[2] - 5 + i) == RSP_RESULT,
+            $sformatf("bench: descriptor %0d after the idle time is not expected to pass", i));
+    end
+    read_state(2, 25, high, low);
+    check_state_high(high, full, full, "class 25 after 65,500 idle cycles");
+    check(low == {12'hff0, 20'hffff0}, $sformatf("class 25 after 65,500 idle cycles: STATE_LO %h, expected full buckets", low));
+    /* verilator unroll_disable */
+    for (int c = 20; c <= 24; c++) begin
+      u_hosts.push_idle(2, 300);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 17; i++) begin
+        u_hosts.push(2, c, 4095);
+      end
+    end
+    u_hosts.scripted(2);
+    wait_scripts(3000);
+    drain(500);
+    /* verilator unroll_disable */
+    for (int c = 20; c <= 24; c++) begin
+      check_counters(2, c);
+    end
+    pass();
+  endtask
+
+  // seventeen descriptors of 4,095 bytes take both buckets of a 65,535-byte class to about zero
+  task automatic empty_class(int port, int cls);
+    /* verilator unroll_disable */
+        for (int i = 0; i < 17; i++) begin
+      u_hosts.push(port, cls, 4095);
+    end
+    u_hosts.scripted(port);
+    wait_scripts(200);
+  endtask
+
+  // single and double errors by raw state writes, found by reads and by descriptors
+  task automatic test_ecc();
+    longint full;
+    logic [63:0] word;
+    logic [31:0] high;
+    logic [31:0] low;
+    logic [31:0] value;
+    int singles;
+    int doubles;
+    int flips [$];
+    int pairs [$];
+    int delta;
+    int lead;
+    int measured;
+    int target;
+    int hits;
+    int first;
+    int distance;
+    int burst;
+    int rate;
+    longint start;
+    watchdog = 40000;
+    full = 65535 * 16;
+    power_up();
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 2 + e, 0, 100);
+    end
+    hosts_ready(100, 0, 1);
+    configure_aggregate(3, 65535, 4095);
+    configure_class(3, 10, 65535, 32, 65535, 64);
+    configure_class(3, 11, 65535, 4095, 65535, 4095);
+    singles = 0;
+    doubles = 0;
+
+    // a clean raw word reads back as written, refilled and encoded again
+    raw_write(3, 10, state_word(int'(full), int'(full), 1234));
+    read_state(3, 10, high, low);
+    check_state_high(high, full, full, "clean raw word");
+    check(low == {12'hff0, 20'hffff0}, $sformatf("clean raw word: STATE_LO %h", low));
+
+    // single errors in every field, the check bits, bit 62 and bit 63
+    flips = '{0, 4, 19, 20, 31, 39, 40, 47, 55, 56, 57, 59, 61, 62, 63};
+    foreach (flips[i]) begin
+      word = state_word(int'(full), int'(full), random_range(0, 65535));
+      word[flips[i]] = ~word[flips[i]];
+      raw_write(3, 10, word);
+      read_state(3, 10, high, low);
+      singles++;
+      check_state_high(high, full, full, $sformatf("single error at bit %0d", flips[i]));
+      check(low == {12'hff0, 20'hffff0}, $sformatf("single error at bit %0d: STATE_LO %h, expected the corrected full buckets", flips[i], low));
+      expect_read(port_base(3) + 16'hc08, 32'(singles));
+    end
+    read_state(3, 10, high, low);
+    expect_read(port_base(3) + 16'hc08, 32'(singles));
+    expect_read(port_base(3) + 16'hc0c, 32'd0);
+
+    // double errors empty both buckets at the time of the access that finds them
+    pairs = '{1, 2, 19, 40, 56, 57, 62, 0, 63, 5, 30, 61};
+    /* verilator unroll_disable */
+    for (int i = 0; i < pairs.size(); i += 2) begin
+      word = state_word(int'(full), int'(full), random_range(0, 65535));
+      word[pairs[i]] = ~word[pairs[i]];
+      word[pairs[i + 1]] = ~word[pairs[i + 1]];
+      raw_write(3, 11, word);
+      read_state(3, 11, high, low);
+      doubles++;
+      check_state_high(high, 0, 0, $sformatf("double error at bits %0d and %0d", pairs[i], pairs[i + 1]));
+      delta = int'(low[19:0]) / 4095;
+      check(low[19:0] % 4095 == 0 && delta >= 1 && delta < 256 && low[31:20] == low[11:0],
+            $sformatf("double error at bits %0d and %0d: STATE_LO %h is not an empty bucket refilled since the access before", pairs[i], pairs[i + 1], low));
+      expect_read(port_base(3) + 16'hc0c, 32'(doubles));
+    end
+    expect_read(port_base(3) + 16'hc08, 32'(singles));
+
+    // configuration words: a single error is corrected, a double error leaves zero rates and bursts
+    configure_class(3, 18, 3000, 100, 6000, 200);
+    configure_class(3, 19, 3000, 100, 6000, 200);
+    flips = '{0, 15, 16, 27, 28, 43, 44, 55, 56, 60, 62, 63};
+    foreach (flips[i]) begin
+      word = config_word(3000, 100, 6000, 200);
+      word[flips[i]] = ~word[flips[i]];
+      raw_config(3, 18, word);
+      singles++;
+      expect_read(port_base(3) + class_c(18), rate_pair(3000, 100));
+      expect_read(port_base(3) + class_p(18), rate_pair(6000, 200));
+      expect_read(port_base(3) + 16'hc08, 32'(singles));
+    end
+    word = config_word(3000, 100, 6000, 200);
+    word[9] = ~word[9];
+    word[50] = ~word[50];
+    raw_config(3, 19, word);
+    doubles++;
+    expect_read(port_base(3) + class_p(19), 32'd0);
+    expect_read(port_base(3) + class_c(19), 32'd0);
+    expect_read(port_base(3) + 16'hc0c, 32'(doubles));
+    expect_read(port_base(3) + 16'hc08, 32'(singles));
+    u_score.set_class_c(3, 19, 0, 0);
+    u_score.set_class_p(3, 19, 0, 0);
+
+    // errors found by descriptors, and no count for the descriptors that bypass the word
+    configure_class(3, 12, 65535, 32, 65535, 32);
+    configure_class(3, 13, 65535, 32, 65535, 32);
+    configure_class(3, 14, 65535, 32, 65535, 32);
+    word = state_word(int'(full), int'(full), 77);
+    word[39] = ~word[39];
+    raw_write(3, 12, word);
+    u_score.set_state(3, 12, full, full);
+    word = state_word(int'(full), int'(full), 78);
+    word[19] = ~word[19];
+    raw_write(3, 13, word);
+    u_score.set_state(3, 13, full, full);
+    word = state_word(int'(full), int'(full), 79);
+    word[5] = ~word[5];
+    word[33] = ~word[33];
+    raw_write(3, 14, word);
+    u_score.set_zero_next(3, 14);
+    configure_class(3, 21, 65535, 32, 65535, 32);
+    word = config_word(65535, 32, 65535, 32);
+    word[43] = ~word[43];
+    raw_config(3, 21, word);
+    word = config_word(3000, 100, 6000, 200);
+    word[3] = ~word[3];
+    word[4] = ~word[4];
+    raw_config(3, 19, word);
+    u_score.set_class_c(3, 19, 0, 0);
+    u_score.set_class_p(3, 19, 0, 0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 20; i++) begin
+      u_hosts.push(3, 21, 4095);
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      u_hosts.push(3, 19, 10);
+      u_hosts.push_idle(3, i);
+    end
+    u_hosts.push_idle(3, 300);
+    /* verilator unroll_disable */
+    for (int c = 12; c <= 14; c++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 20; i++) begin
+        u_hosts.push(3, c, c == 14 ? 100 : 4095);
+        if (c == 14) begin
+          u_hosts.push_idle(3, i % 4);
+        end
+      end
+      u_hosts.push_idle(3, 300);
+    end
+    u_hosts.scripted(3);
+    wait_scripts(2000);
+    drain(500);
+    singles += 3;
+    doubles += 2;
+    expect_read(port_base(3) + 16'hc08, 32'(singles));
+    expect_read(port_base(3) + 16'hc0c, 32'(doubles));
+    /* verilator unroll_disable */
+    for (int c = 12; c <= 14; c++) begin
+      check_counters(3, c);
+    end
+    check_counters(3, 19);
+    check_counters(3, 21);
+
+    // a raw write in a busy stream waits for the pipeline to drain
+    configure_class(3, 15, 65535, 32, 65535, 32);
+    configure_class(3, 16, 4000, 4095, 4000, 4095);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 500; i++) begin
+      u_hosts.push(3, i % 2 == 0 ? 15 : 16, i % 2 == 0 ? 4095 : random_range(1, 100));
+    end
+    u_hosts.scripted(3);
+    clocks(60);
+    word = state_word(int'(full), int'(full), 5);
+    write(port_base(3) + state_lo(15), word[31:0]);
+    u_score.expect_raw(3, 15, full, full, 0);
+    write(port_base(3) + state_hi(15), word[63:32]);
+    check(u_score.slot_cycle[3] >= 0, "raw write in a stream: tready never fell");
+    u_score.slot_kind[3] = SLOT_NONE;
+    clocks(40);
+    word[20] = ~word[20];
+    word[50] = ~word[50];
+    write(port_base(3) + state_lo(15), word[31:0]);
+    u_score.expect_raw(3, 15, 0, 0, 1);
+    write(port_base(3) + state_hi(15), word[63:32]);
+    check(u_score.slot_cycle[3] >= 0, "raw write in a stream: tready never fell");
+    u_score.slot_kind[3] = SLOT_NONE;
+    doubles++;
+    wait_scripts(2000);
+    drain(500);
+    expect_read(port_base(3) + 16'hc0c, 32'(doubles));
+    check_counters(3, 15);
+    check_counters(3, 16);
+
+    // a class write close behind a descriptor that corrected the state or configuration word
+    configure_aggregate(6, 65535, 4095);
+    configure_class(6, 30, 65535, 32, 65535, 32);
+    configure_class(6, 31, 8000, 4095, 8000, 4095);
+    hits = 0;
+    measured = 0;
+    /* verilator unroll_disable */
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      if (attempt % 2 == 0) begin
+        word = state_word(int'(full), int'(full), random_range(0, 65535));
+        word[39] = ~word[39];
+        raw_write(6, 30, word);
+        u_score.set_state(6, 30, full, full);
+      end else begin
+        write(port_base(6) + class_c(30), rate_pair(65535, 32));
+        u_score.set_class_c(6, 30, 65535, 32);
+        raw_write(6, 30, state_word(int'(full), int'(full), random_range(0, 65535)));
+        u_score.set_state(6, 30, full, full);
+        word = config_word(65535, 32, 65535, 32);
+        word[43] = ~word[43];
+        raw_config(6, 30, word);
+      end
+      read(port_base(6) + 16'hc08, value);
+      target = 1 + (attempt - 1) % 5;
+      lead = attempt == 0 ? 4 : measured - target - 2;
+      lead = lead < 1 ? 1 : lead;
+      burst = 20000 + 1000 * attempt;
+      rate = 10 + attempt;
+      first = u_score.taken[6] + lead;
+      /* verilator unroll_disable */
+      for (int i = 0; i < lead; i++) begin
+        u_hosts.push(6, 31, random_range(1, 20));
+      end
+      /* verilator unroll_disable */
+      for (int i = 0; i < 12; i++) begin
+        u_hosts.push(6, 30, 4095);
+      end
+      /* verilator unroll_disable */
+      for (int i = 0; i < 40; i++) begin
+        u_hosts.push(6, 31, random_range(1, 20));
+      end
+      @(posedge hclk);
+      start = cycle();
+      u_hosts.scripted(6);
+      slotted_write(6, SLOT_WRITE_C, 30, burst, rate);
+      wait_scripts(500);
+      drain(500);
+      distance = int'(u_score.slot_cycle[6] - u_score.take_of(6, first));
+      if (attempt == 0) begin
+        measured = int'(u_score.slot_cycle[6] - start);
+      end
+      if (distance >= 1 && distance <= 5) begin
+        hits++;
+      end
+      expect_read(port_base(6) + class_c(30), rate_pair(burst, rate));
+      expect_read(port_base(6) + 16'hc08, value + 1);
+      check_counters(6, 30);
+    end
+    $display("class write 1 to 5 slots behind the correcting descriptor in %0d of 10 attempts", hits);
+    check(hits >= 3, $sformatf("the class write fell 1 to 5 slots behind the correcting descriptor only %0d times", hits));
+    pass();
+  endtask
+
+  // full admit queues and full reorder slots, with drops mixed in
+  task automatic test_full();
+    watchdog = 30000;
+    power_up();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 7; c++) begin
+      configure_class(-1, c, 65535, 4095, 65535, 4095);
+    end
+    configure_class(-1, 7, 200, 10, 400, 20);
+    configure_aggregate(-1, 65535, 4095);
+    hosts_ready(100, 0, 1);
+
+    // engines take nothing: the admit queues fill
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 3 + e, 0, 100);
+      u_engines.stall[e] = 1;
+    end
+    hosts_random(100, 0, 6, 1, 100);
+    clocks(400);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check(req_tvalid[p] && !req_tready[p], $sformatf("port %0d still takes descriptors with its admit queue full", p));
+      check(u_score.admitted[p] - u_score.dispatched[p] >= ADMIT_ENTRIES - 8,
+            $sformatf("port %0d stopped with only %0d admitted descriptors waiting", p, u_score.admitted[p] - u_score.dispatched[p]));
+    end
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.stall[e] = 0;
+      u_engines.service_percent[e] = 30;
+    end
+    clocks(400);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.service_percent[e] = 100;
+    end
+    drain(4000);
+
+    // slow engines and hosts that take no response: every reorder slot is used
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 60 + 10 * e, 20, 100);
+    end
+    hosts_random(100, 0, 7, 1, 200);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 4; p++) begin
+      u_hosts.ready(p, 0, 0, 1);
+    end
+    clocks(600);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 4; p++) begin
+      check(u_score.taken[p] - u_score.answered[p] == REORDER_ENTRIES,
+            $sformatf("port %0d holds %0d descriptors with its host taking no response, expected all %0d slots", p,
+                      u_score.taken[p] - u_score.answered[p], REORDER_ENTRIES));
+      check(req_tvalid[p] && !req_tready[p], $sformatf("port %0d takes descriptors with every reorder slot in use", p));
+    end
+    hosts_ready(100, 0, 1);
+    clocks(300);
+
+    // heavy backpressure on both sides
+    hosts_ready(30, 20, 60);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, random_range(5, 50), random_range(0, 30), random_range(20, 60));
+    end
+    clocks(2000);
+    drain(8000);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check(u_score.max_waiting[p] <= ADMIT_ENTRIES + 4,
+            $sformatf("port %0d had %0d admitted descriptors waiting, more than its admit queue", p, u_score.max_waiting[p]));
+      check_counters(p, 7);
+    end
+    pass();
+  endtask
+
+  // calendar scheduling: which ports are granted and which engines serve them
+  task automatic test_calendar();
+    int shortfall;
+    watchdog = 30000;
+    power_up();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++) begin
+      configure_class(-1, c, 65535, 4095, 65535, 4095);
+    end
+    configure_aggregate(-1, 65535, 4095);
+    hosts_ready(100, 0, 1);
+
+    // ports 0 to 3 busy and 4 to 7 idle still give four grants a cycle
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 3, 0, 100);
+      u_engines.stall[e] = 1;
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < 4; p++) begin
+      u_hosts.setup(p, 1, 100, 0, 3, 1, 60);
+    end
+    clocks(300);
+    u_calendar.start(8'h0f);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.stall[e] = 0;
+    end
+    wait_until_four(200);
+    shortfall = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 400; i++) begin
+      @(posedge clk);
+      if (eng_req_valid != 4'hf) begin
+        shortfall++;
+      end
+    end
+    check(shortfall == 0, $sformatf("four busy ports got fewer than four grants in %0d of 400 cycles", shortfall));
+    u_calendar.stop();
+    drain(3000);
+
+    // a calendar with repeated ports, all ports busy, and engines that are sometimes short of credits
+    /* verilator unroll_disable */
+    for (int s = 0; s < CALENDAR_SLOTS; s++) begin
+      calendar_shadow[s] = s % 4 == 1 && random_range(0, 1) == 1 ? calendar_shadow[s - 1] : random_range(0, NUM_PORTS - 1);
+      write(CAL_BASE + 16'(4 * s), 32'(calendar_shadow[s]));
+      u_calendar.calendar[s] = calendar_shadow[s];
+    end
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.stall[e] = 1;
+    end
+    hosts_random(100, 0, 3, 1, 60);
+    clocks(300);
+    u_calendar.start(8'hff);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.stall[e] = 0;
+      u_engines.service_percent[e] = e < 2 ? 100 : 45;
+    end
+    clocks(600);
+    u_calendar.stop();
+    drain(4000);
+
+    // some ports idle
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 3 + e, 0, 100);
+      u_engines.stall[e] = 1;
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      u_hosts.setup(p, 8'b1110_0110 >> p & 1, 100, 0, 3, 1, 60);
+    end
+    clocks(300);
+    u_calendar.start(8'b1110_0110);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.stall[e] = 0;
+      u_engines.service_percent[e] = e == 3 ? 30 : 100;
+    end
+    clocks(400);
+    u_calendar.stop();
+    $display("calendar: grants per cycle 0..4 seen %0d %0d %0d %0d %0d", u_calendar.grant_count[0], u_calendar.grant_count[1],
+             u_calendar.grant_count[2], u_calendar.grant_count[3], u_calendar.grant_count[4]);
+    drain(4000);
+    pass();
+  endtask
+
+  // classes used by the reset runs
+  task automatic configure_common();
+    /* verilator unroll_disable */
+        for (int c = 0; c < 8; c++) begin
+      configure_class(-1, c, 2000 + 500 * c, 30 + 20 * c, 4000 + 500 * c, 200);
+    end
+    configure_aggregate(-1, 3000, 900);
+  endtask
+
+  task automatic offer_in_first_cycle();
+    /* verilator unroll_disable */
+        for (int p = 0; p < NUM_PORTS; p++) begin
+      u_hosts.push(p, 3, 10 + p);
+      u_hosts.scripted(p);
+    end
+  endtask
+
+  // rst_n alone, in mid-traffic and with a register write in flight
+  task automatic test_reset();
+    logic [31:0] value;
+    logic [31:0] high;
+    logic [31:0] low;
+    bit failed;
+    bit okay_seen;
+    longint ready_time;
+    int errors_after_ready;
+    watchdog = 30000;
+    power_up();
+    configure_common();
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, random_range(2, 20), 4, 80);
+    end
+    write(CAL_BASE + 16'(4 * 5), 32'd2);
+    write(ENG_STRAY, 32'd0);
+    hosts_ready(80, 5, 20);
+    hosts_random(80, 0, 7, 1, 200);
+    clocks(600);
+
+    // reset while a write crosses into the clk domain
+    fork
+      begin
+        access(u_ahb.WRITE, 1'b1, port_base(2) + class_c(50), rate_pair(1000, 100), 3'd2);
+      end
+      begin
+        hclocks(3);
+        u_engines.noise_in_reset = 1;
+        assert_reset();
+        clocks(20);
+        release_reset();
+      end
+    join
+
+    // a descriptor and an access in the first cycle after the reset
+    offer_in_first_cycle();
+    access(u_ahb.READ, 1'b0, port_base(4) + class_c(0), 32'd0, 3'd2);
+    failed = u_ahb.failed;
+    check(failed || eng_rst_n, "access during the initialization pass answered OKAY");
+    read(STATUS, value);
+    check(value[1] == 1'b1, $sformatf("STATUS %h after rst_n: bit 1 not set", value));
+    if (!eng_rst_n) begin
+      check(value[0] == 1'b0, $sformatf("STATUS %h during the initialization pass", value));
+    end
+
+    // accesses keep failing until the pass has ended
+    okay_seen = 0;
+    ready_time = -1;
+    errors_after_ready = 0;
+    while (!okay_seen) begin
+      if (eng_rst_n && ready_time < 0) begin
+        ready_time = u_ahb.cycle;
+      end
+      access(u_ahb.READ, 1'b0, port_base(1) + 16'hc00, 32'd0, 3'd2);
+      failed = u_ahb.failed;
+      if (!failed) begin
+        okay_seen = 1;
+        check(ready_time >= 0 || eng_rst_n, "access answered OKAY before the initialization pass ended");
+      end else if (ready_time >= 0 && u_ahb.cycle > ready_time + 12) begin
+        check(0, "access answered ERROR well after the initialization pass ended");
+        okay_seen = 1;
+      end
+      if (u_ahb.cycle > 1000000) begin
+        fail("no OKAY after rst_n");
+      end
+    end
+    wait_ready(release_cycle);
+    u_engines.noise_in_reset = 0;
+
+    // reset values, and the write that was in flight has left no trace
+    expect_read(port_base(2) + class_c(50), 32'd0);
+    expect_read(CAL_BASE + 16'(4 * 5), 32'd5);
+    expect_read(port_base(0) + 16'hc00, 32'd0);
+    expect_read(port_base(5) + 16'hc08, 32'd0);
+    expect_read(port_base(6) + 16'hc0c, 32'd0);
+    expect_read(port_base(7) + green(3), 32'd0);
+    expect_read(port_base(7) + dropped(2), 32'd0);
+    expect_read(ENG_STRAY, 32'd0);
+    read_state(3, 17, high, low);
+    check_state_high(high, 0, 0, "state after the initialization pass");
+    check(low == 32'd0, $sformatf("STATE_LO %h after the initialization pass", low));
+    write(port_base(2) + class_c(50), rate_pair(2000, 100));
+    expect_read(port_base(2) + class_c(50), rate_pair(2000, 100));
+    read(STATUS, value);
+    check(value == 32'h3, $sformatf("STATUS %h after the initialization pass", value));
+    write(STATUS, 32'h2);
+    expect_read(STATUS, 32'h1);
+
+    // traffic again, then a reset with responses held in the engines and the buffers
+    configure_common();
+    hosts_random(90, 0, 7, 1, 200);
+    clocks(500);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.hold[e] = 1;
+    end
+    clocks(40);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.hold[e] = 0;
+    end
+    clocks(3);
+    assert_reset();
+    clocks(12);
+    release_reset();
+    offer_in_first_cycle();
+    wait_ready(release_cycle);
+    hclocks(8);
+    read(STATUS, value);
+    check(value == 32'h3, $sformatf("STATUS %h after the second rst_n", value));
+    configure_common();
+    hosts_random(90, 0, 7, 1, 200);
+    hosts_ready(80, 5, 20);
+    clocks(600);
+    drain(4000);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p += 3) begin
+      check_counters(p, 3);
+    end
+    pass();
+  endtask
+
+  // hresetn alone, at several points of an access, while host traffic goes on
+  task automatic test_hreset();
+    logic [31:0] value;
+    logic [31:0] first;
+    bit failed;
+    int port;
+    int cls;
+    logic [15:0] address;
+    watchdog = 30000;
+    power_up();
+    configure_common();
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, random_range(2, 16), 4, 85);
+    end
+    hosts_ready(85, 3, 20);
+    hosts_random(75, 0, 7, 1, 200);
+    clocks(300);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 10; k++) begin
+      port = k % NUM_PORTS;
+      cls = 60 + k;
+      address = k == 5 ? BROADCAST + class_c(cls) : port_base(port) + class_c(cls);
+      fork
+        begin
+          if (k % 3 == 2) begin
+            access(u_ahb.READ, 1'b0, port_base(port) + green(2), 32'd0, 3'd2);
+          end else begin
+            access(u_ahb.WRITE, 1'b1, address, rate_pair(1000 + k, 100), 3'd2);
+          end
+        end
+        begin
+          hclocks(1 + k % 5);
+          #(0.1 + 0.2 * real'(k % 7));
+          hresetn = 1'b0;
+        end
+      join
+      hclocks(2 + k % 3);
+      #(0.3 + 0.1 * real'(k % 5));
+      hresetn = 1'b1;
+
+      // an access in the first hclk cycle after the reset waits until the bridge is idle
+      access(u_ahb.WRITE, 1'b1, port_base(port) + class_c(cls), rate_pair(3000 + k, 100), 3'd2);
+      check(!u_ahb.failed && !u_ahb.aborted, $sformatf("write in the first cycle after hresetn answered ERROR (round %0d)", k));
+      expect_read(port_base(port) + class_c(cls), rate_pair(3000 + k, 100));
+      if (k == 5) begin
+        read(port_base(0) + class_c(cls), first);
+        if (port == 0) begin
+          read(port_base(1) + class_c(cls), first);
+        end
+        check(first == 0 || first == rate_pair(1000 + k, 100), $sformatf("broadcast cut by hresetn left %h", first));
+        /* verilator unroll_disable */
+        for (int p = 1; p < NUM_PORTS; p++) begin
+          if (p != port) begin
+            expect_read(port_base(p) + class_c(cls), first);
+          end
+        end
+      end
+      read(STATUS, value);
+      check(value[0] == 1'b1, $sformatf("STATUS %h after hresetn", value));
+      clocks(random_range(20, 100));
+    end
+    clocks(300);
+    drain(4000);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p += 2) begin
+      check_counters(p, 2);
+    end
+    pass();
+  endtask
+
+  // every ERROR case and the register map
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [31:0] high;
+    logic [31:0] low;
+    logic [15:0] unmapped [$];
+    watchdog = 40000;
+    power_up();
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 2 + e, 0, 100);
+    end
+    hosts_ready(100, 0, 1);
+
+    // top registers
+    expect_read(ID, ID_VALUE);
+    expect_error(1'b1, ID, 32'd0, 3'd2);
+    expect_error(1'b0, ID, 32'd0, 3'd1);
+    expect_error(1'b0, ID + 16'd2, 32'd0, 3'd2);
+    expect_read(STATUS, 32'h3);
+    write(STATUS, 32'h0);
+    expect_read(STATUS, 32'h3);
+    write(STATUS, 32'hffff_fffe);
+    expect_read(STATUS, 32'h1);
+    expect_read(ENG_STRAY, 32'd0);
+    write(ENG_STRAY, 32'h1234);
+    expect_read(ENG_STRAY, 32'd0);
+    /* verilator unroll_disable */
+    for (int s = 0; s < CALENDAR_SLOTS; s++) begin
+      expect_read(CAL_BASE + 16'(4 * s), 32'(s % NUM_PORTS));
+    end
+    /* verilator unroll_disable */
+    for (int s = 0; s < CALENDAR_SLOTS; s++) begin
+      write(CAL_BASE + 16'(4 * s), 32'((3 * s + 1) % NUM_PORTS) | 32'hffff_fff8);
+    end
+    /* verilator unroll_disable */
+    for (int s = 0; s < CALENDAR_SLOTS; s++) begin
+      expect_read(CAL_BASE + 16'(4 * s), 32'((3 * s + 1) % NUM_PORTS));
+    end
+
+    // port registers, each port with its own values
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_read(port_base(p) + 16'hc04, 32'(p) | 32'h8);
+      write(port_base(p) + 16'hc04, 32'hffff_ffff);
+      expect_read(port_base(p) + 16'hc04, 32'(p) | 32'h8);
+      write(port_base(p) + 16'hc00, rate_pair(100 * (p + 1), 50 + p));
+      /* verilator unroll_disable */
+      for (int r = 0; r < 3; r++) begin
+        expect_read(port_base(p) + 16'hc08 + 16'(4 * r), 32'd0);
+        write(port_base(p) + 16'hc08 + 16'(4 * r), 32'hffff_ffff);
+        expect_read(port_base(p) + 16'hc08 + 16'(4 * r), 32'd0);
+      end
+      write(port_base(p) + RAW_CLASS, 32'hffff_ff80 | 32'(p * 9));
+      expect_read(port_base(p) + RAW_CLASS, 32'(p * 9));
+      write(port_base(p) + class_c(0), rate_pair(1000 + p, 1));
+      write(port_base(p) + class_p(127), rate_pair(60000 + p, 4095 - p));
+      write(port_base(p) + class_c(64 + p), rate_pair(p, 4000));
+      expect_read(port_base(p) + class_c(0), rate_pair(1000 + p, 1));
+      expect_read(port_base(p) + class_p(127), rate_pair(60000 + p, 4095 - p));
+      expect_read(port_base(p) + class_c(64 + p), rate_pair(p, 4000));
+      expect_read(port_base(p) + class_p(0), 32'd0);
+      expect_read(port_base(p) + green(5), 32'd0);
+      expect_read(port_base(p) + dropped(5), 32'd0);
+      expect_error(1'b1, port_base(p) + green(5), 32'd1, 3'd2);
+      expect_error(1'b1, port_base(p) + dropped(126), 32'd1, 3'd2);
+      read_state(p, 9, high, low);
+      check_state_high(high, 0, 0, $sformatf("port %0d unconfigured class", p));
+      check(low == 32'd0, $sformatf("port %0d unconfigured class: STATE_LO %h", p, low));
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_read(port_base(p) + 16'hc00, rate_pair(100 * (p + 1), 50 + p));
+      u_score.set_aggregate(p, 100 * (p + 1), 50 + p);
+      u_score.set_class_c(p, 0, 1000 + p, 1);
+    end
+
+    // addresses outside the map
+    unmapped = '{16'h0c20, 16'h0c24, 16'h0e00, 16'h0ffc, 16'h3c20, 16'h7ffc, 16'h810c, 16'h8110,
+                 16'h81fc, 16'h8200, 16'h8ffc, 16'ha000, 16'hb404, 16'hfffc};
+    foreach (unmapped[i]) begin
+      expect_error(1'b0, unmapped[i], 32'd0, 3'd2);
+      expect_error(1'b1, unmapped[i], 32'd0, 3'd2);
+    end
+
+    // broadcast window
+    write(BROADCAST + class_c(33), rate_pair(5000, 40));
+    write(BROADCAST + 16'hc00, rate_pair(777, 10));
+    write(BROADCAST + 16'hc08, 32'd0);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_read(port_base(p) + class_c(33), rate_pair(5000, 40));
+      expect_read(port_base(p) + 16'hc00, rate_pair(777, 10));
+      u_score.set_aggregate(p, 777, 10);
+      u_score.set_class_c(p, 33, 5000, 40);
+    end
+    expect_error(1'b0, BROADCAST, 32'd0, 3'd2);
+    expect_error(1'b0, BROADCAST + 16'hc00, 32'd0, 3'd2);
+    expect_error(1'b0, BROADCAST + dropped(1), 32'd0, 3'd2);
+    expect_error(1'b1, BROADCAST + green(1), 32'd0, 3'd2);
+    expect_error(1'b1, BROADCAST + class_c(34), rate_pair(2049, 1), 3'd2);
+    expect_read(port_base(6) + class_c(34), 32'd0);
+
+    // sizes and alignment
+    /* verilator unroll_disable */
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_error(1'b1, port_base(1) + class_c(40), rate_pair(10, 10), 3'(size));
+        expect_error(1'b0, port_base(1) + class_c(40), 32'd0, 3'(size));
+      end
+    end
+    expect_error(1'b1, port_base(1) + class_c(40) + 16'd1, rate_pair(10, 10), 3'd2);
+    expect_error(1'b1, port_base(1) + class_c(40) + 16'd2, rate_pair(10, 10), 3'd2);
+    expect_error(1'b0, STATUS + 16'd2, 32'd0, 3'd2);
+    expect_read(port_base(1) + class_c(40), 32'd0);
+
+    // rate and burst rule, and the reserved bits
+    rule_case(class_c(41));
+    rule_case(class_p(41));
+    rule_case(16'hc00);
+    u_score.set_aggregate(2, 0, 0);
+
+    // a refused write leaves the bucket as it was
+    configure_aggregate(2, 65535, 4095);
+    configure_class(2, 42, 1000, 1, 65535, 4095);
+    u_hosts.push(2, 42, 1000);
+    u_hosts.scripted(2);
+    wait_scripts(100);
+    drain(200);
+    expect_error(1'b1, port_base(2) + class_c(42), rate_pair(5000, 1), 3'd2);
+    u_hosts.push(2, 42, 500);
+    u_hosts.scripted(2);
+    wait_scripts(100);
+    drain(200);
+    check_counters(2, 42);
+
+    // IDLE and BUSY, an unselected transfer, and transfers back to back
+    access(u_ahb.IDLE_TRANSFER, 1'b1, port_base(3) + class_c(43), 32'd0, 3'd2);
+    access(u_ahb.BUSY_TRANSFER, 1'b1, port_base(3) + class_c(43), 32'd0, 3'd2);
+    access(u_ahb.IDLE_TRANSFER, 1'b0, 16'hfffe, 32'd0, 3'd0);
+    access(u_ahb.UNSELECTED, 1'b1, port_base(3) + class_c(43), rate_pair(3, 3), 3'd2);
+    expect_read(port_base(3) + class_c(43), 32'd0);
+    u_ahb.second(1'b0, port_base(4) + class_c(44), 32'd0);
+    access(u_ahb.PAIR, 1'b1, port_base(4) + class_c(44), rate_pair(444, 4), 3'd2);
+    check(!u_ahb.failed && !u_ahb.second_failed && u_ahb.second_rdata == rate_pair(444, 4),
+          $sformatf("write then read back to back returned %h", u_ahb.second_rdata));
+    u_ahb.second(1'b0, ID, 32'd0);
+    access(u_ahb.PAIR, 1'b0, 16'hc20, 32'd0, 3'd2);
+    check(u_ahb.failed && !u_ahb.second_failed && u_ahb.second_rdata == ID_VALUE, "ERROR followed by a read back to back");
+    u_ahb.second(1'b1, port_base(4) + class_p(44), rate_pair(555, 5));
+    access(u_ahb.PAIR, 1'b0, ID, 32'd0, 3'd2);
+    check(!u_ahb.failed && !u_ahb.second_failed && u_ahb.rdata == ID_VALUE, "read then write back to back");
+    expect_read(port_base(4) + class_p(44), rate_pair(555, 5));
+    u_ahb.foreign_cycles = 3;
+    access(u_ahb.AFTER_FOREIGN, 1'b0, ID, 32'd0, 3'd2);
+    check(!u_ahb.failed && u_ahb.rdata == ID_VALUE, "read after another slave's wait states");
+    u_ahb.foreign_cycles = 2;
+    access(u_ahb.AFTER_FOREIGN, 1'b1, port_base(5) + class_c(45), rate_pair(4545, 45), 3'd2);
+    check(!u_ahb.failed, "write after another slave's wait states");
+    expect_read(port_base(5) + class_c(45), rate_pair(4545, 45));
+
+    // a broadcast write while every port takes a descriptor each cycle
+    configure_class(-1, 46, 300, 40, 600, 80);
+    configure_aggregate(-1, 65535, 4095);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 200; i++) begin
+        u_hosts.push(p, random_range(0, 3) == 0 ? 33 : 46, random_range(1, 60));
+      end
+      u_hosts.scripted(p);
+    end
+    clocks(20);
+    slotted_write(-1, SLOT_WRITE_C, 46, 100, 20);
+    slotted_write(-1, SLOT_WRITE_P, 46, 900, 200);
+    wait_scripts(1000);
+    drain(1000);
+    /* verilator unroll_disable */
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_counters(p, 46);
+    end
+    pass();
+  endtask
+
+  task automatic rule_case(logic [15:0] offset);
+    logic [15:0] address;
+    logic [31:0] previous;
+    address = port_base(2) + offset;
+    read(address, previous);
+    expect_error(1'b1, address, rate_pair(2049, 1), 3'd2);
+    expect_read(address, previous);
+    write(address, rate_pair(2048, 1));
+    expect_error(1'b1, address, rate_pair(1, 0), 3'd2);
+    expect_error(1'b1, address, rate_pair(65535, 31), 3'd2);
+    expect_error(1'b1, address, rate_pair(0, 0) | 32'h1000_0000, 3'd2);
+    expect_error(1'b1, address, rate_pair(100, 100) | 32'h8000_0000, 3'd2);
+    expect_read(address, rate_pair(2048, 1));
+    write(address, rate_pair(65535, 32));
+    write(address, rate_pair(65535, 4095));
+    write(address, rate_pair(0, 0));
+    expect_read(address, 32'd0);
+  endtask
+
+  // responses from several engines for one port in one cycle, stray responses and slot errors
+  task automatic test_crossbar();
+    logic [31:0] value;
+    int p;
+    int first;
+    int bad;
+    int first_engine;
+    int second_engine;
+    int wait_count;
+    watchdog = 30000;
+    power_up();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++) begin
+      configure_class(-1, c, 65535, 4095, 65535, 4095);
+    end
+    configure_aggregate(-1, 65535, 4095);
+    hosts_ready(100, 0, 1);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 2 + e, 0, 100);
+    end
+
+    // four engines answer one port in the same cycle
+    /* verilator unroll_disable */
+    for (int round = 0; round < 8; round++) begin
+      p = (3 * round) % NUM_PORTS;
+      /* verilator unroll_disable */
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        u_engines.hold[e] = 1;
+      end
+      /* verilator unroll_disable */
+      for (int i = 0; i < 4 + round % 3; i++) begin
+        u_hosts.push(p, i % 4, 20);
+      end
+      u_hosts.scripted(p);
+      wait_scripts(100);
+      clocks(30);
+      /* verilator unroll_disable */
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        u_engines.hold[e] = 0;
+      end
+      drain(300);
+    end
+
+    // every port at once, with the responses released together
+    /* verilator unroll_disable */
+    for (int round = 0; round < 3; round++) begin
+      /* verilator unroll_disable */
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        u_engines.hold[e] = 1;
+      end
+      /* verilator unroll_disable */
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 6; i++) begin
+          u_hosts.push(q, random_range(0, 3), random_range(1, 50));
+        end
+        u_hosts.scripted(q);
+        if (round == 2 && q < 2) begin
+          u_hosts.ready(q, 0, 0, 1);
+        end
+      end
+      wait_scripts(200);
+      clocks(30);
+      /* verilator unroll_disable */
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        u_engines.hold[e] = 0;
+      end
+      clocks(60);
+      drain(600);
+    end
+
+    // responses out of order across engines
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, random_range(1, 30), random_range(0, 40), random_range(50, 100));
+    end
+    hosts_random(80, 0, 3, 1, 100);
+    hosts_ready(90, 3, 10);
+    clocks(1200);
+    drain(3000);
+
+    // a response with no request outstanding
+    u_score.allow_stray[2] = 1;
+    u_engines.inject_stray[2] = 1;
+    clocks(20);
+    check(u_score.strays[2] == 1, "bench: the stray response was not sent");
+    expect_read(ENG_STRAY, 32'd1);
+    write(ENG_STRAY, 32'd0);
+    expect_read(ENG_STRAY, 32'd0);
+
+    // a response naming a free slot
+    p = 4;
+    bad = (u_score.taken[p] + REORDER_ENTRIES / 2) % REORDER_ENTRIES;
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 3, 0, 100);
+      u_engines.inject_slot[e] = 1;
+      u_engines.injected_slot[e] = 7'(bad);
+      u_score.allow_slot[e] = 1;
+    end
+    u_hosts.push(p, 0, 10);
+    u_hosts.scripted(p);
+    wait_faults(1, 200);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.inject_slot[e] = 0;
+      u_score.allow_slot[e] = 0;
+    end
+    clocks(20);
+    expect_read(port_base(p) + 16'hc10, 32'd1);
+    expect_read(port_base(p) + 16'hc04, 32'(p) | 32'h8 | 32'h100 | (32'(bad) << 9));
+    expect_read(port_base(5) + 16'hc04, 32'd5 | 32'h8);
+    write(port_base(p) + 16'hc04, 32'h100);
+    read(port_base(p) + 16'hc04, value);
+    check(value[8:0] == 9'(p | 8), $sformatf("PORT_STATUS %h after clearing the slot error", value));
+    write(port_base(p) + 16'hc10, 32'd0);
+    expect_read(port_base(p) + 16'hc10, 32'd0);
+
+    // other ports still work
+    /* verilator unroll_disable */
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      if (q != p) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 10; i++) begin
+          u_hosts.push(q, random_range(0, 3), random_range(1, 50));
+        end
+        u_hosts.scripted(q);
+      end
+    end
+    wait_scripts(300);
+    drain(600);
+
+    // a response naming a slot already answered
+    p = 6;
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.hold[e] = 1;
+    end
+    first = u_score.admitted[p] + 2;
+    u_hosts.push(p, 0, 10);
+    u_hosts.push(p, 0, 10);
+    u_hosts.scripted(p);
+    wait_count = 0;
+    while (u_score.dispatched[p] < first) begin
+      @(posedge clk);
+      wait_count++;
+      if (wait_count > 200) begin
+        fail("bench: descriptors for the slot error test not sent");
+      end
+    end
+    first_engine = -1;
+    second_engine = -1;
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (u_engines.work[e].size() > 0 || u_engines.queue[e].size() > 0) begin
+        if (first_engine < 0) begin
+          first_engine = e;
+        end else begin
+          second_engine = e;
+        end
+      end
+    end
+    clocks(10);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (u_engines.work[e].size() > 0 && u_engines.work[e][0][134:128] == 7'((u_score.answered[p]) % REORDER_ENTRIES)) begin
+        first_engine = e;
+      end else if (u_engines.work[e].size() > 0) begin
+        second_engine = e;
+      end
+    end
+    u_engines.hold[first_engine] = 0;
+    wait_count = 0;
+    while (u_score.answered[p] != u_score.taken[p] - 1) begin
+      @(posedge clk);
+      wait_count++;
+      if (wait_count > 200) begin
+        $display("engines %0d and %0d, answered %0d taken %0d", first_engine, second_engine, u_score.answered[p], u_score.taken[p]);
+        u_engines.show();
+        u_score.show_ports();
+        fail("bench: the first response of the slot error test never came");
+      end
+    end
+    u_engines.injected_slot[second_engine] = 7'((u_score.answered[p] - 1) % REORDER_ENTRIES);
+    u_engines.inject_slot[second_engine] = 1;
+    u_score.allow_slot[second_engine] = 1;
+    u_engines.hold[second_engine] = 0;
+    wait_faults(2, 200);
+    clocks(20);
+    expect_read(port_base(p) + 16'hc10, 32'd1);
+    read(port_base(p) + 16'hc04, value);
+    check(value[8] == 1'b1 && value[15:9] == 7'((u_score.answered[p] - 1) % REORDER_ENTRIES),
+          $sformatf("PORT_STATUS %h after a response to a slot already answered", value));
+
+    // recovery by rst_n
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.hold[e] = 0;
+    end
+    assert_reset();
+    clocks(10);
+    release_reset();
+    wait_ready(release_cycle);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++) begin
+      configure_class(-1, c, 65535, 4095, 65535, 4095);
+    end
+    configure_aggregate(-1, 65535, 4095);
+    expect_read(port_base(4) + 16'hc04, 32'd4 | 32'h8);
+    expect_read(port_base(6) + 16'hc10, 32'd0);
+    hosts_random(90, 0, 3, 1, 100);
+    clocks(400);
+    drain(2000);
+    pass();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
+    void'(random32());
+    hclk_phase = 0.1 + 0.1 * real'(seed % 23);
+    u_hosts.seed(seed);
+    u_engines.seed(seed);
+    $display("test %s seed %0d", test, seed);
+    case (test)
+      "workload": test_workload();
+      "random": test_random(1);
+      "stress": test_random(2);
+      "hazard": test_hazard();
+      "limits": test_limits();
+      "ecc": test_ecc();
+      "full": test_full();
+      "calendar": test_calendar();
+      "reset": test_reset();
+      "hreset": test_hreset();
+      "ahb": test_ahb();
+      "crossbar": test_crossbar();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+  end
+
+endmodule
