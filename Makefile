@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 CORES ?= 4
 SIGNOFF ?= signoff
+PYTHON ?= python3
 
 .PHONY: all test bench pytest model signoff clean
 
@@ -13,9 +14,9 @@ bench:
 	$(SIGNOFF) run signoff/htb_top.toml --only lock,design,bench -j $(CORES) --out build/signoff/bench
 
 pytest:
-	python3 -m pytest -q tests
+	$(PYTHON) -m pytest -q tests
 
-test: pytest bench
+test: pytest bench port-place port-check port-early
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,59 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - partition place, REORDER_ENTRIES 128
+     - htb_port
+     - global and detailed placement
+     - +0.088
+     - 0
+     - not timed
+     - 0 (trial global route)
+     - not run
+     - 4,178 cells, die 105.3 x 105.3 um
+   * - partition place, REORDER_ENTRIES 64
+     - htb_port
+     - global and detailed placement
+     - +0.086
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 5,849 with macros, die 103.14 x 103.14 um
+   * - top place
+     - htb_top
+     - global and detailed placement
+     - -0.195
+     - -4.90
+     - +0.020 (ideal clocks)
+     - not routed
+     - not run
+     - not recorded
+
+Partition size
+--------------
+
+The first synthesis at REORDER_ENTRIES 128 gave 30,068 cells a partition (30,015 placed
+and 1,938 taps), so eight partitions and the top come to well over the planned 197,000
+cells. At 64 the partition synthesizes to 27,632 cells. 64 is the accepted value nearest
+the planned total and was chosen. The planned partition size in the specification is to
+be corrected to the synthesized figure.
+
+Top placement
+-------------
+
+The worst top paths run from the engine input pins into the response buffers of the
+response crossbar (-0.195 ns) and from the order FIFO read pointers into the crossbar
+(-0.031 ns). The 590 ps engine input budget leaves too little for the buffer entry
+select. This is open.
