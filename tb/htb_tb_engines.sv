@@ -27,6 +27,10 @@ module htb_tb_engines
   longint cycle = 0;
   bit idle_now = 1;
 
+  // before the first eng_rst_n low the pin may be anything, so the engines stay in reset until then
+  bit reset_seen = 0;
+  logic running;
+
   // noise reaches the pins only in cycles with eng_rst_n low, as an engine's own reset would allow
   logic [NUM_ENGINES-1:0] credit_out;
   logic [NUM_ENGINES-1:0] valid_out;
@@ -120,8 +124,10 @@ module htb_tb_engines
     logic [134:0] request;
     longint ready;
     cycle++;
+    reset_seen |= !eng_rst_n;
+    running = eng_rst_n && reset_seen;
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      if (!eng_rst_n) begin
+      if (!running) begin
         queue[e].delete();
         work[e].delete();
         ready_at[e].delete();
