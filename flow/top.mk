@@ -1,6 +1,6 @@
 # top level, with htb_port as a hardened block
 TOP_WORK ?= $(CURDIR)/build/htb_top
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_RESULTS = $(TOP_WORK)/results/asap7/htb_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/htb_top/base
 TOP_HOOKS = $(CURDIR)/flow/htb_top
@@ -157,10 +157,10 @@ top-taps:
 	cat $(TOP_TAPS_REPORT)
 
 # routing to M7, global first
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,$(TOP_STAMPS)/5_1_grt,$(TOP_HOOKS)/route.tcl)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,$(TOP_STAMPS)/5_1_grt,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl)
 	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(TOP_STAMPS)/5_2_route,$(TOP_HOOKS)/routed.tcl)
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(TOP_STAMPS)/5_2_route,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/routed.tcl)
 	$(TOP_ORFS) do-5_2_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb

@@ -48,13 +48,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/stitch.tcl
 # repair can leave a long-wire buffer over a partition, more than 100 rows from the nearest free row
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 250}
 
-# routing
-# The first complete pass routes with the overflow that remains over the partitions (runs/htb_top_route.rst)
-# rather than stop at global route, and detailed routing is capped so that the pass ends.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 6
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl
+include $(TOP_FLOW)/route.mk
 
 # final report and GDS, with the partitions' layout merged
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

@@ -248,12 +248,16 @@ foreach iterm $free_registers {
   $iterm connect [[[$block findInst spine_free_[nearest_column $x]] findITerm Y] getNet]
 }
 
-# rule and dont-touch on every H-tree net
+# dont-touch on every H-tree net, and the rule on the port net and the trunk
+# The H-tree's own legs cross the partitions, where M6 is the only horizontal layer, and the global router
+# drops the rule net by net wherever it overflows, so the legs take default width and spacing.
 set htree_nets {}
 foreach net [$block getNets] {
   if {$net eq $clock_net || [string match htree_* [$net getName]]} {
     $net setSigType CLOCK
-    $net setNonDefaultRule $clock_rule
+    if {$net eq $clock_net || [string match htree_trunk_* [$net getName]]} {
+      $net setNonDefaultRule $clock_rule
+    }
     $net setDoNotTouch 1
     lappend htree_nets $net
   }
