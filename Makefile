@@ -3,7 +3,7 @@ CORES ?= 4
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: all test test-bench test-flow bench pytest model clean port-picture signoff signoff-build-htb_port signoff-build-htb_top \
+.PHONY: all test test-bench test-flow bench pytest model clean port-picture top-picture signoff signoff-build-htb_port signoff-build-htb_top \
         signoff-htb_port signoff-htb_top signoff-own-checks
 
 all: test
@@ -60,6 +60,12 @@ PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(wildcard $(KIT_LEF)/asap7sc
 
 port-picture: $(PORT_CHECKED)
 	$(PYTHON) scripts/layout_picture.py $(PORT_CHECKED) runs/htb_port_placed.png --lef $(PICTURE_LEFS)
+
+# the top's, from its latest database
+TOP_PICTURED ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/4_cts.odb) $(TOP_RESULTS)/3_place.odb)
+
+top-picture:
+	$(PYTHON) scripts/layout_picture.py $(TOP_PICTURED) runs/htb_top_layout.png --lef $(PICTURE_LEFS) $(TOP_PORT_LEF)
 
 clean:
 	rm -rf build/*

@@ -60,8 +60,18 @@ Results
      - ``htb_port`` 4_cts.odb
      - fails, the netlist does not compile
    * - scan shift, top
-     - ``htb_top`` 3_4_place_resized.odb with ``htb_port`` 3_place.odb
-     - fails, all 42 chains held at 0 (Icarus 17 minutes, Verilator 10)
+     - ``htb_top`` 3_4_place_resized.odb of the first top RTL, with
+       ``htb_port`` 3_place.odb
+     - fails, all 42 ``scan_out`` bits tied low (Icarus 17 minutes,
+       Verilator 10)
+   * - scan shift, top
+     - ``htb_top`` 3_place.odb with ``htb_port`` 6_final.odb
+     - pass, 32 partition chains of 1,156 and 1,157 flops and ten top chains
+       of 129 to 961 flops hold all 45,788 scan flops (Icarus 20 minutes,
+       Verilator 11)
+   * - scan shift, top
+     - ``htb_top`` 4_cts.odb with ``htb_port`` 6_final.odb
+     - pass, the same chains through the H-tree (Verilator 10 minutes)
    * - flat timing
      - none routed
      - fails, no layout or SPEF from ``signoff`` yet
@@ -105,12 +115,32 @@ from ``flow/htb_port/post_cts.tcl``), and Icarus stops on it::
     error: 'u_reorder_u_low_g_128_u_macro_clock' has already been declared in this scope.
 
 With the seven nets renamed in a scratch copy, the four chains shift
-through the clock tree as on the placed database. The top's chains are
-not stitched yet, and its ``scan_out`` is tied low, so every top chain
-fails::
+through the clock tree as on the placed database. The top's H-tree script
+names its 20 buffers and their output nets alike too (``htree_root``,
+``spine_tap_0`` and others). Before the netlist is written, every net that
+has the name of an instance is therefore renamed with a ``_net`` suffix::
 
-    scan_shift: chain 0 shows no pattern within 2188 flops, scan_out held at 0 in the last 256 cycles
+    views: 20 nets renamed that share an instance's name
+
+The first top database was built from RTL that tied all of ``scan_out``
+low, before the partitions' chains were passed through and the top's own
+flops were stitched. Its netlist drives all 42 bits from ``TIELO`` cells,
+so the partitions' chains fail as well as the top's. The check now
+reports a value held from the first cycle as a tie::
+
+    scan_shift: chain 0 shows no pattern within 2188 flops, scan_out held at 0 from the first cycle, as by a tie
     scan_shift: FAIL 42 of 42 chains show no pattern at scan_out: 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11 ...
+
+Since commit a80371f every chain of the placed top shifts. The ten top
+chains end on an odd count of flops, so all of them invert::
+
+    scan_shift: chain 0 shifts through 1157 flops, inverted
+    scan_shift: chain 3 shifts through 1156 flops, not inverted
+    scan_shift: chain 40 shifts through 955 flops, inverted
+    scan_shift: chain 41 shifts through 129 flops, inverted
+    scan_shift: PASS htb_top, 42 chains hold all 45788 scan flops
+
+The database after the clock tree gives the same lines.
 
 To see the check fail on a broken chain, the ``SI`` pin of
 ``u_ingress.slots_used[1]$_SDFF_PN0_`` was left open in a scratch copy of
@@ -118,6 +148,18 @@ the placed partition's netlist::
 
     scan_shift: chain 2 shows no pattern within 2316 flops, scan_out held at x in the last 256 cycles
     scan_shift: FAIL 1 of 4 chains show no pattern at scan_out: 2
+
+In a scratch copy of the placed top's netlist, the ``SI`` pin of
+``u_spine.u_req_xbar.g_engine[2].request_q[132]$_DFF_P_`` was moved to the
+output of the flop two places before it in chain 36, which leaves one flop
+out. In a second copy, ``scan_in[2]`` of ``u_port5`` was joined to the net
+of its ``scan_in[1]``::
+
+    scan_shift: chain 36 shifts through 960 flops, not inverted
+    scan_shift: FAIL the chains hold 45787 flops of the 45788 scan flops in the netlist
+
+    scan_shift: chain 22 shows no pattern within 2182 flops, scan_out toggling in the last 256 cycles
+    scan_shift: FAIL 1 of 42 chains show no pattern at scan_out: 22
 
 Flat timing
 ~~~~~~~~~~~
@@ -239,7 +281,10 @@ Not checked
 -----------
 
 Flat timing has not run on extracted parasitics, since the top is not
-routed. The top's chains are stitched but have not been flushed, since the
-check reads the top's final netlist. The four-state run has not been
-made on the final netlists, and the hold buffer share has not been measured
-after routing.
+routed. The top's chains have been flushed after placement and after the
+clock tree, but not yet after routing. The flush has no delays, so hold
+in shift is left to the shift mode of ``signoff``. After the clock tree,
+each ``clk`` chain of the top passes between the spine's taps
+(``spine_tap_*`` and ``spine_free_*``) 2 to 181 times, and no lockup latch
+is placed on them. The four-state run has not been made on the final
+netlists, and the hold buffer share has not been measured after routing.

@@ -54,7 +54,7 @@ def simulate(simulator, files, work, timeout):
         commands = [["iverilog", "-g2012", "-o", str(work / "bench.vvp"), "-s", BENCH, *files],
                     ["vvp", "-n", str(work / "bench.vvp")]]
     else:
-        commands = [["verilator", "--binary", "-j", "4", "--top-module", BENCH, "--Mdir", str(work / "verilator"),
+        commands = [["verilator", "--binary", "-j", "2", "--top-module", BENCH, "--Mdir", str(work / "verilator"),
                      "-o", "bench", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", *files],
                     [str(work / "verilator" / "bench")]]
     for command in commands:
@@ -147,10 +147,17 @@ def main():
         length, inverted = chain_length(inputs, outputs, longest)
         if length is None:
             tail = outputs[longest:]
-            held = f"held at {tail[0]}" if len(set(tail)) == 1 else f"{sum(bit not in '01' for bit in tail)} unknown bits"
+            unknown = sum(bit not in "01" for bit in tail)
+            if len(set(outputs)) == 1:
+                seen = f"held at {outputs[0]} from the first cycle, as by a tie"
+            elif len(set(tail)) == 1:
+                seen = f"held at {tail[0]} in the last {len(tail)} cycles"
+            elif unknown:
+                seen = f"with {unknown} unknown bits in the last {len(tail)} cycles"
+            else:
+                seen = f"toggling in the last {len(tail)} cycles"
             broken.append(chain)
-            print(f"scan_shift: chain {chain} shows no pattern within {longest} flops, "
-                  f"scan_out {held} in the last {len(tail)} cycles")
+            print(f"scan_shift: chain {chain} shows no pattern within {longest} flops, scan_out {seen}")
             continue
         total += length
         print(f"scan_shift: chain {chain} shifts through {length} flops, {'inverted' if inverted else 'not inverted'}")
