@@ -39,6 +39,7 @@ module htb_policer
 );
 
   localparam int SOURCES = BYPASS_DEPTH + 1;
+  localparam int NEED_W = BYTES_W + TOKEN_SHIFT;
 
   // valid bits
   logic s2_valid;
@@ -176,39 +177,39 @@ module htb_policer
   logic [2:0]            s4_source;
   logic [DATA_W-1:0]     s4_cfg;
   logic [TIME_W-1:0]     s4_time;
-  logic [REFILL_W-1:0]   s4_committed_sum;
-  logic [REFILL_W-1:0]   s4_committed_carry;
-  logic [REFILL_W-1:0]   s4_peak_sum;
-  logic [REFILL_W-1:0]   s4_peak_carry;
+  logic [REFILL_W-3:0]   s4_committed_sum;
+  logic [REFILL_W-2:1]   s4_committed_carry;
+  logic [REFILL_W-3:0]   s4_peak_sum;
+  logic [REFILL_W-2:1]   s4_peak_carry;
   logic                  s4_idle_full;
-  logic [BUCKET_W-1:0]   s4_committed_far;
-  logic [BUCKET_W-1:0]   s4_peak_far;
+  logic [BUCKET_W-2:0]   s4_committed_far;
+  logic [BUCKET_W-2:0]   s4_peak_far;
   logic [WORD_W-1:0]     s4_count_base;
   logic [1:0]            s4_single;
   logic [1:0]            s4_double;
 
-  logic [OP_W-1:0]       s5_op;
-  logic [CLASS_W-1:0]    s5_class;
-  logic [BYTES_W-1:0]    s5_bytes;
-  logic                  s5_loop;
-  logic [TIME_W-1:0]     s5_time;
-  logic [WORD_W-1:0]     s5_cfg_word;
-  logic [BUCKET_W-1:0]   s5_committed_prior;
-  logic [BUCKET_W-1:0]   s5_committed_threshold;
-  logic [BUCKET_W-1:0]   s5_committed_saturate_at;
-  logic [BUCKET_W-1:0]   s5_committed_charged_full;
-  logic [BUCKET_W-1:0]   s5_peak_prior;
-  logic [BUCKET_W-1:0]   s5_peak_threshold;
-  logic [BUCKET_W-1:0]   s5_peak_saturate_at;
-  logic [BUCKET_W-1:0]   s5_peak_charged_full;
-  logic [WORD_W-1:0]     s5_count_prior;
-  logic [1:0]            s5_single;
-  logic [1:0]            s5_double;
+  logic [OP_W-1:0]            s5_op;
+  logic [CLASS_W-1:0]         s5_class;
+  logic [BYTES_W-1:0]         s5_bytes;
+  logic                       s5_loop;
+  logic [TIME_W-1:0]          s5_time;
+  logic [WORD_W-2:0]          s5_cfg_word;
+  logic [BUCKET_W-1:0]        s5_committed_prior;
+  logic [NEED_W:1]            s5_committed_threshold;
+  logic [TOKEN_W:TOKEN_SHIFT] s5_committed_saturate_at;
+  logic [TOKEN_W:TOKEN_SHIFT] s5_committed_charged_full;
+  logic [BUCKET_W-1:0]        s5_peak_prior;
+  logic [NEED_W:1]            s5_peak_threshold;
+  logic [TOKEN_W:TOKEN_SHIFT] s5_peak_saturate_at;
+  logic [TOKEN_W:TOKEN_SHIFT] s5_peak_charged_full;
+  logic [WORD_W-1:0]          s5_count_prior;
+  logic [1:0]                 s5_single;
+  logic [1:0]                 s5_double;
 
   logic [OP_W-1:0]       s6_op;
   logic [CLASS_W-1:0]    s6_class;
   logic [TIME_W-1:0]     s6_time;
-  logic [WORD_W-1:0]     s6_cfg_word;
+  logic [WORD_W-2:0]     s6_cfg_word;
   logic [TOKEN_W-1:0]    s6_committed;
   logic [TOKEN_W-1:0]    s6_peak;
   logic [WORD_W-1:0]     s6_count;
@@ -487,6 +488,8 @@ module htb_policer
     .read_full      (s3_age_full)
   );
 
+  // sum bits 28 and 29 of a refill are always one, carry bit 29 always zero and carry bit 0 always one.
+  // These bits are not registered, nor is bit 21 of a far refill, which always equals bit 20.
   always_ff @(posedge s4_clk) begin
     s4_op <= s3_op;
     s4_class <= s3_class;
@@ -494,13 +497,13 @@ module htb_policer
     s4_source <= s3_source[2:0];
     s4_cfg <= s3_cfg;
     s4_time <= time_count;
-    s4_committed_sum <= s3_committed_sum;
-    s4_committed_carry <= s3_committed_carry;
-    s4_peak_sum <= s3_peak_sum;
-    s4_peak_carry <= s3_peak_carry;
+    s4_committed_sum <= s3_committed_sum[REFILL_W-3:0];
+    s4_committed_carry <= s3_committed_carry[REFILL_W-2:1];
+    s4_peak_sum <= s3_peak_sum[REFILL_W-3:0];
+    s4_peak_carry <= s3_peak_carry[REFILL_W-2:1];
     s4_idle_full <= s3_age_full && !s3_double[1];
-    s4_committed_far <= s3_committed_far;
-    s4_peak_far <= s3_peak_far;
+    s4_committed_far <= s3_committed_far[BUCKET_W-2:0];
+    s4_peak_far <= s3_peak_far[BUCKET_W-2:0];
     s4_count_base <= s3_count_base;
     s4_single <= s3_source[0] ? s3_single : '0;
     s4_double <= s3_source[0] ? s3_double : '0;
@@ -536,12 +539,12 @@ module htb_policer
     .full           (s4_cbs),
     .need           (s4_need),
     .from_memory    (s4_source[0]),
-    .refill_sum     (s4_committed_sum),
-    .refill_carry   (s4_committed_carry),
+    .refill_sum     ({2'b11, s4_committed_sum}),
+    .refill_carry   ({1'b0, s4_committed_carry, 1'b1}),
     .idle_full      (s4_idle_full),
     .from_near      (s4_source[2]),
     .near_tokens    (s6_committed),
-    .far_prior      (s4_committed_far),
+    .far_prior      ({s4_committed_far[BUCKET_W-2], s4_committed_far}),
     .prior          (s4_committed_prior),
     .threshold      (s4_committed_threshold),
     .saturate_at    (s4_committed_saturate_at),
@@ -553,12 +556,12 @@ module htb_policer
     .full           (s4_pbs),
     .need           (s4_need),
     .from_memory    (s4_source[0]),
-    .refill_sum     (s4_peak_sum),
-    .refill_carry   (s4_peak_carry),
+    .refill_sum     ({2'b11, s4_peak_sum}),
+    .refill_carry   ({1'b0, s4_peak_carry, 1'b1}),
     .idle_full      (s4_idle_full),
     .from_near      (s4_source[2]),
     .near_tokens    (s6_peak),
-    .far_prior      (s4_peak_far),
+    .far_prior      ({s4_peak_far[BUCKET_W-2], s4_peak_far}),
     .prior          (s4_peak_prior),
     .threshold      (s4_peak_threshold),
     .saturate_at    (s4_peak_saturate_at),
@@ -570,36 +573,42 @@ module htb_policer
     .word (s4_cfg_word)
   );
 
+  // need and burst are multiples of 16 tokens, so the low four bits of every constant are zero or those of the
+  // negated rate, and bit 0 of a threshold is bit 0 of its rate. The registers keep one sign bit of each constant
+  // and leave out the bits that other registers hold.
   always_ff @(posedge s5_clk) begin
     s5_op <= s4_op;
     s5_class <= s4_class;
     s5_bytes <= s4_bytes;
     s5_loop <= s4_source[1];
     s5_time <= s4_time;
-    s5_cfg_word <= s4_cfg_word;
+    s5_cfg_word <= {s4_cfg_word[WORD_W-1], s4_cfg_word[WORD_W-3:0]};
     s5_committed_prior <= s4_committed_prior;
-    s5_committed_threshold <= s4_committed_threshold;
-    s5_committed_saturate_at <= s4_committed_saturate_at;
-    s5_committed_charged_full <= s4_committed_charged_full;
+    s5_committed_threshold <= s4_committed_threshold[NEED_W:1];
+    s5_committed_saturate_at <= s4_committed_saturate_at[TOKEN_W:TOKEN_SHIFT];
+    s5_committed_charged_full <= s4_committed_charged_full[TOKEN_W:TOKEN_SHIFT];
     s5_peak_prior <= s4_peak_prior;
-    s5_peak_threshold <= s4_peak_threshold;
-    s5_peak_saturate_at <= s4_peak_saturate_at;
-    s5_peak_charged_full <= s4_peak_charged_full;
+    s5_peak_threshold <= s4_peak_threshold[NEED_W:1];
+    s5_peak_saturate_at <= s4_peak_saturate_at[TOKEN_W:TOKEN_SHIFT];
+    s5_peak_charged_full <= s4_peak_charged_full[TOKEN_W:TOKEN_SHIFT];
     s5_count_prior <= s4_count_prior;
     s5_single <= s4_single;
     s5_double <= s4_double;
   end
 
   // aggregate bucket constants, refreshed every cycle since the bucket refills without a slot
-  logic                agg_load;
-  logic [RATE_W-1:0]   agg_rate;
-  logic [TOKEN_W-1:0]  agg_full;
-  logic [TOKEN_W-1:0]  agg_tokens;
-  logic [BUCKET_W-1:0] s5_agg_threshold;
-  logic [BUCKET_W-1:0] s5_agg_saturate_at;
-  logic [BUCKET_W-1:0] s5_agg_charged_full;
-  logic [RATE_W-1:0]   s5_agg_rate;
-  logic [TOKEN_W-1:0]  s5_agg_full;
+  logic                       agg_load;
+  logic [RATE_W-1:0]          agg_rate;
+  logic [TOKEN_W-1:0]         agg_full;
+  logic [TOKEN_W-1:0]         agg_tokens;
+  logic [BUCKET_W-1:0]        s4_agg_threshold;
+  logic [BUCKET_W-1:0]        s4_agg_saturate_at;
+  logic [BUCKET_W-1:0]        s4_agg_charged_full;
+  logic [NEED_W:0]            s5_agg_threshold;
+  logic [TOKEN_W:TOKEN_SHIFT] s5_agg_saturate_at;
+  logic [TOKEN_W:TOKEN_SHIFT] s5_agg_charged_full;
+  logic [RATE_W-1:0]          s5_agg_rate;
+  logic [TOKEN_W-1:0]         s5_agg_full;
 
   assign agg_rate = agg_cfg[BURST_W +: RATE_W];
   assign agg_full = {agg_cfg[BURST_W-1:0], TOKEN_SHIFT'(0)};
@@ -617,10 +626,14 @@ module htb_policer
     end
   end
 
+  assign s4_agg_threshold = BUCKET_W'(s4_need) - BUCKET_W'(agg_rate);
+  assign s4_agg_saturate_at = BUCKET_W'(agg_full) - BUCKET_W'(agg_rate);
+  assign s4_agg_charged_full = BUCKET_W'(agg_full) - BUCKET_W'(s4_need);
+
   always_ff @(posedge clk) begin
-    s5_agg_threshold <= BUCKET_W'(s4_need) - BUCKET_W'(agg_rate);
-    s5_agg_saturate_at <= BUCKET_W'(agg_full) - BUCKET_W'(agg_rate);
-    s5_agg_charged_full <= BUCKET_W'(agg_full) - BUCKET_W'(s4_need);
+    s5_agg_threshold <= s4_agg_threshold[NEED_W:0];
+    s5_agg_saturate_at <= s4_agg_saturate_at[TOKEN_W:TOKEN_SHIFT];
+    s5_agg_charged_full <= s4_agg_charged_full[TOKEN_W:TOKEN_SHIFT];
   end
 
   // zero rate and burst hold the tokens at zero in the first cycle after a short reset
@@ -664,13 +677,34 @@ module htb_policer
   assign s5_cbs = {s5_cfg_word[CFG_CBS_LSB +: BURST_W], TOKEN_SHIFT'(0)};
   assign s5_pbs = {s5_cfg_word[CFG_PBS_LSB +: BURST_W], TOKEN_SHIFT'(0)};
 
+  // constants to full width
+  logic [BUCKET_W-1:0] committed_threshold;
+  logic [BUCKET_W-1:0] committed_saturate_at;
+  logic [BUCKET_W-1:0] committed_charged_full;
+  logic [BUCKET_W-1:0] peak_threshold;
+  logic [BUCKET_W-1:0] peak_saturate_at;
+  logic [BUCKET_W-1:0] peak_charged_full;
+  logic [BUCKET_W-1:0] agg_threshold;
+  logic [BUCKET_W-1:0] agg_saturate_at;
+  logic [BUCKET_W-1:0] agg_charged_full;
+
+  assign committed_threshold = {{(BUCKET_W-NEED_W-1){s5_committed_threshold[NEED_W]}}, s5_committed_threshold, s5_cir[0]};
+  assign committed_saturate_at = {s5_committed_saturate_at[TOKEN_W], s5_committed_saturate_at, committed_threshold[TOKEN_SHIFT-1:0]};
+  assign committed_charged_full = {s5_committed_charged_full[TOKEN_W], s5_committed_charged_full, TOKEN_SHIFT'(0)};
+  assign peak_threshold = {{(BUCKET_W-NEED_W-1){s5_peak_threshold[NEED_W]}}, s5_peak_threshold, s5_pir[0]};
+  assign peak_saturate_at = {s5_peak_saturate_at[TOKEN_W], s5_peak_saturate_at, peak_threshold[TOKEN_SHIFT-1:0]};
+  assign peak_charged_full = {s5_peak_charged_full[TOKEN_W], s5_peak_charged_full, TOKEN_SHIFT'(0)};
+  assign agg_threshold = {{(BUCKET_W-NEED_W-1){s5_agg_threshold[NEED_W]}}, s5_agg_threshold};
+  assign agg_saturate_at = {s5_agg_saturate_at[TOKEN_W], s5_agg_saturate_at, agg_threshold[TOKEN_SHIFT-1:0]};
+  assign agg_charged_full = {s5_agg_charged_full[TOKEN_W], s5_agg_charged_full, TOKEN_SHIFT'(0)};
+
   htb_bucket_test u_committed_test (
     .loop_select  (s5_loop),
     .loop_tokens  (s6_committed),
     .prior        (s5_committed_prior),
-    .threshold    (s5_committed_threshold),
-    .saturate_at  (s5_committed_saturate_at),
-    .charged_full (s5_committed_charged_full),
+    .threshold    (committed_threshold),
+    .saturate_at  (committed_saturate_at),
+    .charged_full (committed_charged_full),
     .rate         (s5_cir),
     .full         (s5_cbs),
     .conform      (committed_conform),
@@ -682,9 +716,9 @@ module htb_policer
     .loop_select  (s5_loop),
     .loop_tokens  (s6_peak),
     .prior        (s5_peak_prior),
-    .threshold    (s5_peak_threshold),
-    .saturate_at  (s5_peak_saturate_at),
-    .charged_full (s5_peak_charged_full),
+    .threshold    (peak_threshold),
+    .saturate_at  (peak_saturate_at),
+    .charged_full (peak_charged_full),
     .rate         (s5_pir),
     .full         (s5_pbs),
     .conform      (peak_conform),
@@ -696,9 +730,9 @@ module htb_policer
     .loop_select  (1'b1),
     .loop_tokens  (agg_tokens),
     .prior        ('0),
-    .threshold    (s5_agg_threshold),
-    .saturate_at  (s5_agg_saturate_at),
-    .charged_full (s5_agg_charged_full),
+    .threshold    (agg_threshold),
+    .saturate_at  (agg_saturate_at),
+    .charged_full (agg_charged_full),
     .rate         (s5_agg_rate),
     .full         (s5_agg_full),
     .conform      (agg_conform),
@@ -799,9 +833,10 @@ module htb_policer
     .word (s6_state_word)
   );
 
+  // the spare bit of the configuration word is always zero and is not registered at S5 and S6
   assign cfg_write = init_busy || s6_valid || (raw_write && raw_config);
   assign cfg_write_class = init_busy ? init_class : raw_write ? raw_class : s6_class;
-  assign cfg_write_word = init_busy ? '0 : raw_write ? raw_word : s6_cfg_word;
+  assign cfg_write_word = init_busy ? '0 : raw_write ? raw_word : {s6_cfg_word[WORD_W-2], 1'b0, s6_cfg_word[WORD_W-3:0]};
 
   assign state_write = init_busy || s6_valid || (raw_write && !raw_config);
   assign state_write_class = init_busy ? init_class : raw_write ? raw_class : s6_class;

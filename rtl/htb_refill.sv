@@ -61,6 +61,7 @@ module htb_refill
   end
 
   // the last level is a full adder row, so bit 0 of its carry is free for the +1 of the negated rate
+  // sum bits 28 and 29 are always one and carry bit 29 is always zero
   assign sum = g_level[LEVELS].rows[0];
   assign carry = {g_level[LEVELS].rows[1][REFILL_W-1:1], 1'b1};
 
