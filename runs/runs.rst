@@ -130,6 +130,33 @@ Runs
      - 22,905 in 10,390 gcells
      - not run
      - 
+   * - partition route, run 4, policer without constant bits (b17270e)
+     - htb_port
+     - GDS, views, signoff PASS (recorded)
+     - +0.023
+     - 0
+     - +0.008 at FF
+     - 0
+     - 0
+     - 4,512 um2 of cells, 27,253 cells synthesized
+   * - top place, abstract without M5 obstruction (07a1226)
+     - htb_top
+     - detailed placement
+     - -0.009
+     - -0.009
+     - +0.012 (ideal clocks)
+     - not routed
+     - not run
+     - 41,299 cells synthesized
+   * - top clock tree, same run (07a1226)
+     - htb_top
+     - clock tree with repair
+     - -0.013
+     - not recorded
+     - -0.063 at SS, -0.057 at FF
+     - not routed
+     - not run
+     - 1,157 clock buffers, 156 clock gates, 2,739 hold buffers
 
 Partition size
 --------------

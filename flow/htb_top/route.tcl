@@ -113,3 +113,15 @@ if {[info procs htb_detailed_placement] eq ""} {
     htb_detailed_placement {*}$args
   }
 }
+
+# The flow's incremental routes after repair pass no arguments, so they would run fifty extra iterations
+# and stop on the overflow that the first pass keeps. They take the stage's own iterations and overflow rule.
+if {[info procs htb_global_route] eq ""} {
+  rename global_route htb_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion -congestion_iterations 10
+    }
+    htb_global_route {*}$args
+  }
+}
