@@ -59,6 +59,10 @@ Results
    * - scan shift, partition
      - ``htb_port`` 4_cts.odb
      - fails, the netlist does not compile
+   * - scan shift, partition
+     - ``htb_port`` 6_final.odb of b17270e
+     - pass, chains of 1,156, 1,156, 1,156 and 1,153 flops hold all 4,621
+       scan flops (Icarus)
    * - scan shift, top
      - ``htb_top`` 3_4_place_resized.odb of the first top RTL, with
        ``htb_port`` 3_place.odb
@@ -85,6 +89,11 @@ Results
    * - design targets, partition
      - ``htb_port`` 3_place.odb, 2_1_floorplan.odb on a 103.95 um core
      - pass, 53.8%
+   * - design targets, partition
+     - ``htb_port`` 6_final.odb of b17270e, 2_1_floorplan.odb on a 103.95 um
+       core
+     - fails on starting utilization, 53.6% (the policer lost its constant
+       bits); hold buffers 7.16% of cell area, SLVT 9.6% of cells
    * - design targets, top
      - ``htb_top`` 3_4_place_resized.odb
      - pass

@@ -6,8 +6,5 @@
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 6
 
-# With the overflow kept, each incremental route after the repair at global route took over ten minutes, so
-# the first pass leaves slew and hold after routing to the repair on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl

@@ -99,29 +99,3 @@ foreach inst [$block getInsts] {
   incr blockages
 }
 puts "route: $blockages routing blockages over the partitions"
-
-# The repair after global routing legalizes with the placer's default reach of 100 rows, and a long-wire
-# buffer that it puts over a partition can lie farther from a free row (DPL-0036 on wire43637), so every
-# detailed placement of this stage takes the reach of the placement stage (DETAIL_PLACEMENT_ARGS, which
-# the flow clears here).
-if {[info procs htb_detailed_placement] eq ""} {
-  rename detailed_placement htb_detailed_placement
-  proc detailed_placement {args} {
-    if {"-max_displacement" ni $args} {
-      set args [concat -max_displacement {{500 250}} $args]
-    }
-    htb_detailed_placement {*}$args
-  }
-}
-
-# The flow's incremental routes after repair pass no arguments, so they would run fifty extra iterations
-# and stop on the overflow that the first pass keeps. They take the stage's own iterations and overflow rule.
-if {[info procs htb_global_route] eq ""} {
-  rename global_route htb_global_route
-  proc global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion -congestion_iterations 10
-    }
-    htb_global_route {*}$args
-  }
-}
