@@ -344,18 +344,242 @@ Without the rule the router nearly converges, and what remains is mostly
 horizontal in the spine. With the rule, the router spends each round until
 it removes the rule from one more H-tree net, as the flow's stage did.
 
+First complete pass
+-------------------
+
+The top ran again from synthesis (commit 07a1226) with the partition's
+abstract without its M5 obstruction, the non-default rule on the ``clk``
+port net and the trunk only, and the top flow at 8 threads. Placement gave
+a setup WNS of -9.0 ps at SS (one endpoint, ``u_rsp_xbar.select[0][10]``)
+and the clock stage 16 minutes::
+
+    tap arrival spread: 6.0 ps (limit 20)                 slow corner
+    spine registers from the clk pin: 451.0 to 639.3 ps, mean 551.7 ps, 8645 registers
+    skew over both levels: 188.4 ps (limit 100)
+    worst slack: setup -13.0 ps, hold -62.6 ps
+
+    tap arrival spread: 12.3 ps (limit 20)                fast corner
+    skew over both levels: 134.2 ps (limit 100)
+    worst slack: setup 196.8 ps, hold -56.8 ps
+
+Column 0 again holds only free registers (336), which arrive 451 to 463 ps
+after the pin, about 60 ps ahead of the partitions' earliest. Hold repair
+inserted 2,739 buffers and stopped at -63 ps on shift paths from column 0
+into column 1 (``u_cfg_master.cfg_valid[4]`` to ``u_top_regs.cal_slot[63]/SI``),
+which the spread between the columns sets.
+
+Global route
+~~~~~~~~~~~~
+
+With the rule off the H-tree legs the router disabled no rule. With thirty
+extra iterations the overflow was 5,646 tracks in 4,221 gcells after the
+tenth, and the later iterations slowed from about 1.5 to 12 minutes each.
+The run was stopped in its nineteenth, an hour in. Binned by 40 um, the
+overflow after the tenth iteration lies in the east half of the spine:
+
+.. list-table:: Overflow after ten extra iterations, by 40 um bin
+   :header-rows: 1
+
+   * - x (um)
+     - y 80 to 120
+     - y 120 to 160
+   * - 440 to 480
+     - 1,453
+     - 1,733
+   * - 320 to 360
+     - 473
+     - 820
+   * - 280 to 320
+     - 181
+     - 253
+   * - 240 to 280
+     - 148
+     - 167
+
+The gcells at the east end carry mostly unnamed logic and buffer nets,
+``rsp_data`` of the response buses, the response buffers' bookkeeping
+(``head_now``, ``release_port``, ``older``, entry gate enables) and spine
+clock leaves. They lie in the fence of the response allocation, which
+holds 988 named cells and 8,004 more in 1,507 um2, 72% of its area against
+the density of 0.55 elsewhere::
+
+    regions: allocation, 988 named and 8004 more cells, 1086 of 1507 um2 (72%)
+
+The stage therefore stops the router at ten extra iterations and goes on
+with the overflow (``route.mk``)::
+
+    Total          7252338       2396055           33.04%            17 / 13 / 5577
+
+In the repair after global routing, ``repair_design`` fixed 421 slew
+violations with 466 buffers, and the legalization that follows stopped
+on one of them::
+
+    [INFO DPL-0035]  wire43637
+    [ERROR DPL-0036] Detailed placement failed.
+
+The flow's routing stage legalizes with the placer's default reach of 100
+rows, and the buffer lay over a partition. ``route.tcl`` now gives every
+detailed placement of the stage the reach of the placement stage (500
+sites and 250 rows).
+
+With that change the stage ran again. The router stopped after its ten
+iterations at 4,935 tracks, once more after taking the rule off one
+trunk net (``htree_trunk_1``) and routing a second round. The first pass
+skips the repair after global routing, since the flow's incremental routes
+after it run fifty extra iterations without overflow allowed and had
+taken over ten minutes before they were stopped. The stage then reached its
+antenna repair, which found no violation after 15 minutes, and stopped on
+its last parasitic estimate::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+No database was written in the stage's 48 minutes. The top's global
+routing is now a stage of its own (``global_route.tcl``): pin access, the
+router with the settings of ``route.mk``, a parasitic estimate and the
+database. Slew, hold and antennas are left to the routed database.
+
+The stage took 27 minutes, again with one more round after the rule came
+off ``htree_trunk_1``, and left 4,935 tracks of overflow::
+
+    Total          7252338       2425660           33.45%            15 / 14 / 4935
+    worst slack max -450.1
+    worst slack min -135.8
+
+Setup at SS, from the global routes, is 450 ps short, against -13 ps from
+placement estimates after the tree. Nothing was repaired at this stage.
+
+Trials for the next pass
+------------------------
+
+Three changes were tried on copies of this pass's databases, at 4 threads
+each, and are not yet in the flow.
+
+Allocation fence
+~~~~~~~~~~~~~~~~
+
+In router-only sessions on placed databases (``congestion.tcl`` with the
+layer setup of ``route.tcl``, ten extra iterations, no pin access or
+repair), the committed placement left 3,911 tracks, 2,587 of them at
+x 440 to 480 um. About 2,900 nets cross x = 455 to 462 um, against 2,070
+at x = 430 um, and the fence there had a placed density of 66.5% and 32.7
+pins/um2, against 40 to 55% and 15 to 20 elsewhere in the spine. Of the net
+entries in the overflowing gcells, 72% belong to the fence's nets.
+
+.. list-table:: Router-only overflow and placed timing of the fence trials
+   :header-rows: 1
+
+   * - trial
+     - overflow (tracks)
+     - at x 440 to 480 um
+     - placed WNS / TNS (ps)
+   * - committed fence, 50 um into the spine
+     - 3,911
+     - 2,587
+     - -9.0 / -9.0
+   * - the same, M4 and M6 adjustment 0.15
+     - 748
+     - 605
+     - -9.0 / -9.0
+   * - fence at 50% density, spine and strip
+     - 1,346
+     - 232
+     - -90.1 / -2,330
+   * - fence at 50% density, 99 um along the spine
+     - 3,232
+     - 2,114
+     - -347.8 / -17,100
+   * - spine 27 um, fence at 70% in the spine
+     - 3,397
+     - 1,117
+     - +8.6 / 0
+   * - fence at 70% in the east strip only (x 466.2 to 485.1, y 81.0 to
+       163.4 um), M4 and M6 adjustment 0.15
+     - 36
+     - 7
+     - +26.3 / 0
+   * - the same without the adjustment
+     - 636
+     - 18
+     - +26.3 / 0
+
+Every fence of 60% or less missed timing on the allocation paths, so the
+fence keeps 70% and moves out of the spine into the east strip, beside the
+engine pins. A taller spine gained little.
+
+Spine clock
+~~~~~~~~~~~
+
+On this pass's placement the spine's tree was rebuilt with the following
+changes: a clock gate whose registers span more than 200 um (half
+perimeter) is cloned for each group of at most 100 um and four registers
+or more, the root buffer of each gate tree moves to its gate rather than the
+gate to it, the free taps stay on the spine legs, early column taps and
+early gates get BUFx2 delay cells, capped so that no register passes 590
+ps, and the report counts the delay cells.
+
+.. list-table:: Clock stage on this pass's placement, placement estimates
+   :header-rows: 1
+
+   * - figure
+     - as committed, SS
+     - trial, SS
+     - as committed, FF
+     - trial, FF
+   * - tap arrival spread (ps)
+     - 6.0
+     - 4.1
+     - 12.3
+     - 11.0
+   * - spine registers min / mean / max (ps)
+     - 451 / 552 / 639
+     - 534 / 562 / 620
+     - 291 / 352 / 425
+     - 332 / 355 / 396
+   * - skew over both levels (ps)
+     - 188.4
+     - 106.4
+     - 134.2
+     - 78.6
+   * - setup / hold after repair (ps)
+     - -13.0 / -62.6
+     - +3.9 / +9.1
+     - +196.8 / -56.8
+     - +224.4 / -8.7
+   * - delay cells, clock gates, hold buffers
+     - 0, 156, 2,739
+     - 112, 177, 886
+     -
+     -
+
+The 24 registers still later than 600 ps sit behind two entry gates of
+response buffer 3 in the east strip, where one delay cell added 47 ps.
+Equivalence and scan were not checked with the cloned gates.
+
+Scan lockup latches
+~~~~~~~~~~~~~~~~~~~
+
+The stitch now orders each ``clk`` chain by spine column (the rule of
+``htree.tcl``) and then by location, and puts a ``DLLx1`` lockup latch on
+the launching flop's clock net at each change of column. Each chain then
+changes column once at most (three latches in all), against 0 to 139
+changes a chain before. The scan shift check passed on the clock-stage
+database (42 chains, 45,788 scan flops) and failed on a latch with its
+input tied low and on a latch replaced by a flop. Placed WNS was -8.7 ps.
+Inside a column, chains still pass between a column's gated and free taps
+without a latch.
+
 Not reached or not checked
 --------------------------
 
-Detailed routing, the final report, the GDS merge and the ``signoff`` run
-were not reached at the top. The abstract change above was tried only in
-router-only sessions with a modified copy of the partition LEF, not in the
-flow. The tap report uses placement estimates only; it has not
-been run on extracted parasitics. Hold was not repaired after the tree, so
-the hold figures are those of the tree alone. The ``hclk`` tree was built
-but its arrivals are not reported. The global-route figures come from a
-session that runs the router alone on the clock-stage database with
-``route.tcl`` and the stage's SDC, not from ``make top-grt``, which also
-runs pin access and the repair after routing. That the repair and the
-detailed router leave the spine tree's nets alone once they are typed as
-signals was not checked.
+Detailed routing of this pass's global routes was started at 8 threads
+with six iterations at most, and its first iteration had about 45,000
+violations at 70%. The final report, the GDS merge and the top's
+``signoff`` run were not reached. The stages after the clock stage were run
+with the flow's own stage targets rather than ``make top-grt``, because the
+partition's new RTL changes the checksum that the top's synthesis stage
+keeps, though not the top's netlist, in which the partition is a black box.
+All clock figures are placement estimates with clock wires as M6. The tap
+report has not been run on extracted parasitics, and the ``hclk`` tree's
+arrivals are not reported. The fence, clock and lockup trials were each run
+on their own, and have not yet been run together in the flow.

@@ -157,6 +157,15 @@ Runs
      - not routed
      - not run
      - 1,157 clock buffers, 156 clock gates, 2,739 hold buffers
+   * - top global route, own stage (580bd35)
+     - htb_top
+     - global route, ten extra iterations, overflow kept
+     - -0.450 (global routes, not repaired)
+     - not recorded
+     - -0.136 at SS
+     - 4,935 tracks
+     - not run
+     - detailed routing started
 
 Partition size
 --------------
@@ -177,7 +186,10 @@ crossbar selects brought the placement to +0.023 ns (runs/htb_top_place.rst).
 Top routing
 -----------
 
-The clock tree runs with repair, but the spine's insertion (643 ps) and the skew over
-both levels (195 ps) are over their limits, and global routing does not converge
-because the partition abstract's M5 obstruction halves M6 over the partitions
+With the partition's abstract rid of its M5 obstruction, the top's global
+routing runs and leaves 4,935 tracks of overflow, nearly all in the
+response allocation's fence at the spine's east end. Moving the fence into
+the east strip took a router-only trial to 36 tracks. The clock stage's
+spine insertion (639 ps) and skew over both levels (188 ps) are over their
+limits, and a rebuilt spine tree brought them to 620 and 106 ps in a trial
 (runs/htb_top_route.rst).
