@@ -1045,6 +1045,27 @@ That gives 8 x 4 + 10 = 42 scan ports each way. Nine ``clk`` chains hold
 up to 9,000 flops, and the top synthesis has about 8,360 in the ``clk``
 domain and 130 in the ``hclk`` domain.
 
+The clock stage clocks a free spine register from the tap of the partition
+column nearest to its clock pin, and a clock gate with all its registers
+from the column nearest the middle of those registers (see Clock
+distribution). The top's ``clk`` flops are therefore ordered by that column
+first and by location within it, and then cut into the nine chains of equal
+length. A chain changes column only where a column boundary falls inside
+it, which with four columns gives three changes in all. Each change gets a
+lockup latch (a DLL cell, transparent while its clock is low) after the
+last flop of the launching column. The latch takes that flop's clock net
+and is placed beside it, so that it hangs on the launching tap. The
+capturing flop then sees the bit change half a shift cycle after the
+launching edge, far more than the skew between the two taps. The latches
+add no shift cycle.
+
+Detailed placement moves a register by up to about 3 um, which would carry
+some registers into the next column after the chains are stitched. Before
+stitching, every free register or gated group whose column position lies
+within 5 um of the middle between two columns is therefore moved 5 um
+further from it. A register in a channel between two partitions is pushed
+back to the channel's edge, about 1.3 um from the middle.
+
 Budgets and targets
 -------------------
 

@@ -123,7 +123,7 @@ $(TOP_REPORTS)/placed_timing.rpt: $(TOP_RESULTS)/3_place.odb \
 	  openroad -exit -no_splash -threads $(TOP_CORES) $(TOP_HOOKS)/placed_timing.tcl 2>&1 | tee $@
 
 # global routing of the placed design, for its overflow only
-$(TOP_REPORTS)/placed_congestion.log: $(TOP_RESULTS)/3_place.odb $(call content_stamp,$(TOP_STAMPS)/placed_congestion,$(TOP_HOOKS)/congestion.tcl)
+$(TOP_REPORTS)/placed_congestion.log: $(TOP_RESULTS)/3_place.odb $(call content_stamp,$(TOP_STAMPS)/placed_congestion,$(TOP_HOOKS)/congestion.tcl $(TOP_HOOKS)/route.tcl)
 	TOP_CONGESTION_DB=$(TOP_RESULTS)/3_place.odb TOP_CONGESTION_REPORT=$(TOP_REPORTS)/placed_congestion.rpt \
 	  openroad -exit -no_splash -threads $(TOP_CORES) $(TOP_HOOKS)/congestion.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
 

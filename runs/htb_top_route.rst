@@ -453,7 +453,7 @@ Trials for the next pass
 ------------------------
 
 Three changes were tried on copies of this pass's databases, at 4 threads
-each, and are not yet in the flow.
+each, and then taken into the flow together for the next pass.
 
 Allocation fence
 ~~~~~~~~~~~~~~~~
@@ -569,6 +569,24 @@ input tied low and on a latch replaced by a flop. Placed WNS was -8.7 ps.
 Inside a column, chains still pass between a column's gated and free taps
 without a latch.
 
+All three together
+~~~~~~~~~~~~~~~~~~
+
+The three changes ran together from synthesis (``make top-grt`` at 4
+threads, the flow's own routing stage of the time, with repair). The clock
+stage's repair ended at -18.3 ps of setup (``u_port1/host_rsp_tready``) and
+-159.2 ps of hold on a shift path into ``u_spine.g_order[3].u_order_fifo``
+(``row[6]/SI``) with 2,936 hold buffers, against +3.9 and +9.1 ps for the
+clock change alone, so the new scan order interacts with the tree and needs
+a look. Global routing kept every rule and ended after ten extra
+iterations at 788 tracks, 641 of them vertical on M7, against 4,935::
+
+    M2              774062        322209           41.63%             2 /  0 / 30
+    M4              833741        369106           44.27%             4 /  0 / 38
+    M6             2359646        735508           31.17%             2 /  0 / 78
+    M7             2062659        297787           14.44%             0 / 11 / 641
+    Total          7634819       2274489           29.79%             8 / 12 / 788
+
 Not reached or not checked
 --------------------------
 
@@ -581,5 +599,5 @@ partition's new RTL changes the checksum that the top's synthesis stage
 keeps, though not the top's netlist, in which the partition is a black box.
 All clock figures are placement estimates with clock wires as M6. The tap
 report has not been run on extracted parasitics, and the ``hclk`` tree's
-arrivals are not reported. The fence, clock and lockup trials were each run
-on their own, and have not yet been run together in the flow.
+arrivals are not reported. The run of all three changes together had not
+finished its routing stage's repair when this record was written.

@@ -13,6 +13,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after synthesis and the chains are stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLL, transparent while the clock is low) where a top scan chain passes from one spine column's clock tap to another's, inserted with the chains after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/htb_top_func.sdc"]

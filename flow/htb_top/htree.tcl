@@ -177,6 +177,77 @@ foreach half {west east} x $pair_x {
   }
 }
 
+# registers of a clock gate, split at their widest gap until each group spans little enough
+set cluster_span 100.0
+set cluster_least 4
+proc split_registers {items} {
+  global cluster_span cluster_least
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $cluster_span || [llength $items] < 2 * $cluster_least} {
+    return [list $items]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set best {}
+  for {set k $cluster_least} {$k <= [llength $sorted] - $cluster_least} {incr k} {
+    set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted $k-1 $axis]}]
+    if {$best eq "" || $gap > [lindex $best 0]} {
+      set best [list $gap $k]
+    }
+  }
+  set k [lindex $best 1]
+  return [concat [split_registers [lrange $sorted 0 $k-1]] [split_registers [lrange $sorted $k end]]]
+}
+
+# A gate whose registers spread over the spine and the channels drives a tree far deeper than the
+# others (the request gates reach registers 250 um apart), so it is cloned once for each group of its
+# registers. A clone shares the gate's enable, test enable and clock.
+set gate_span 200.0
+foreach iterm $spine_sinks {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach load [$output getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      lappend items [list $load {*}[pin_centre $load]]
+    }
+  }
+  if {![llength $items]} {
+    continue
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $gate_span} {
+    continue
+  }
+  set groups [split_registers $items]
+  for {set k 1} {$k < [llength $groups]} {incr k} {
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$k]
+    foreach pin {ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm VDD] connect [$block findNet VDD]
+    [$clone findITerm VSS] connect [$block findNet VSS]
+    set clone_output [odb::dbNet_create $block [$output getName]_clone$k]
+    $clone_output setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_output
+    foreach item [lindex $groups $k] {
+      set load [lindex $item 0]
+      $load disconnect
+      $load connect $clone_output
+    }
+    lappend spine_sinks [$clone findITerm CLK]
+  }
+  puts [format "htree: %s cloned for %d groups of %d registers" [$gate getName] [llength $groups] [llength $items]]
+}
+
 # clock gates to the middle of their registers
 set gates {}
 set free_registers {}
@@ -349,63 +420,66 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_propagated_clock [all_clocks]
 
 # The builder places the root of a gate's own tree up to 70 um from the gate, which ICGx1 drives
-# slowly. Each gate is moved next to that root, so that the tap tree drives the long wire instead.
+# slowly. That root buffer is moved next to the gate, so that it drives the long wire. Moving the gate
+# instead would leave the tap tree built for the gate's old place. The builder's dummy loads on the
+# gate's net go along. A gate that the builder left without a buffer gets one at its output where its
+# registers spread more than 40 um.
+set root_cell BUFx12f_ASAP7_75t_L
 foreach iterm $gates {
   set gate [$iterm getInst]
-  set roots {}
-  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$output getITerms] {
     if {[$load getIoType] eq "INPUT"} {
-      lappend roots $load
+      lappend loads $load
     }
   }
-  if {[llength $roots] == 1} {
-    lassign [pin_centre [lindex $roots 0]] x y
-    place_near $gate $x $y
-  }
-}
-
-# Each free tap then moves onto its column's gate tree, on the net that drives the nearest clock
-# gates, so that the free registers pass a buffer where the gated ones pass a clock gate. This matches
-# the two kinds of branch without delay cells.
-dict for {column iterms} $column_gates {
-  set free [$block findInst spine_free_$column]
-  lassign [$free getLocation] free_x free_y
-  set best {}
-  foreach iterm $iterms {
-    set net [$iterm getNet]
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $free_x) + abs($y - $free_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+  set driven {}
+  foreach load $loads {
+    set load_output [[$load getInst] getFirstOutput]
+    if {$load_output ne "NULL" && $load_output ne "" && [$load_output getNet] ne "NULL"} {
+      lappend driven $load
     }
   }
-  set input [$free findITerm A]
-  set leg_net [$input getNet]
-  $leg_net setDoNotTouch 0
-  $input disconnect
-  $leg_net setDoNotTouch 1
-  $input connect [lindex $best 1]
+  lassign [pin_centre [$gate findITerm GCLK]] x y
+  if {[llength $driven] == 1 && [[[[lindex $driven 0] getInst] getMaster] getName] eq $root_cell} {
+    foreach load $loads {
+      place_near [$load getInst] $x $y
+    }
+    continue
+  }
+  set xs [lmap load $driven {lindex [pin_centre $load] 0}]
+  set ys [lmap load $driven {lindex [pin_centre $load] 1}]
+  if {[llength $driven] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= 40.0} {
+    continue
+  }
+  foreach load $loads {
+    $load disconnect
+  }
+  set root_net [add_buffer [$output getName]_root $root_cell $x $y $output]
+  foreach load $loads {
+    $load connect $root_net
+  }
+  puts [format "htree: %s drives its %d registers through a buffer" [$gate getName] [llength $loads]]
 }
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 
 # insertion of a partition's own tree, as its timing view gives it, midway between early and late
-proc view_insertion {corner} {
+proc view_insertion {corner side} {
   set file [open $::env(TOP_PORT_VIEWS)/htb_port_$corner.lib]
   set text [read $file]
   close $file
-  set values {}
-  foreach side {min max} {
-    if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.\]+)\"\\)" $text -> value]} {
-      error "htree: no ${side}_clock_tree_path in the $corner view"
-    }
-    lappend values $value
+  if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.\]+)\"\\)" $text -> value]} {
+    error "htree: no ${side}_clock_tree_path in the $corner view"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  return $value
 }
 
-# spine registers by column and kind, traced back through the tree
+# spine registers by column and kind, and by their nearest clock gate, traced back through the tree
 set groups {}
+set gate_registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match ICG* [$master getName]]} {
@@ -416,6 +490,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set kind free
+  set gate {}
   set net [$clock_pin getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     set driver_pin [$net getFirstOutput]
@@ -425,9 +500,15 @@ foreach inst [$block getInsts] {
     set driver [$driver_pin getInst]
     if {[regexp {^spine_(tap|free)_([0-9]+)$} [$driver getName] -> leg column]} {
       dict lappend groups "$column $kind" "[$inst getName]/CLK"
+      if {$gate ne ""} {
+        dict lappend gate_registers $gate "[$inst getName]/CLK"
+      }
       break
     }
     if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {$kind eq "free"} {
+        set gate $driver
+      }
       set kind gated
       set net [[$driver findITerm CLK] getNet]
     } else {
@@ -436,31 +517,135 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each column's gate tap is sized to bring its gated registers to the partitions' mean register
-# arrival at the slow corner, and its free tap to bring the free registers to the gated ones.
-set target [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times] + [view_insertion slow]}]
-for {set k 0} {$k < [llength $columns]} {incr k} {
-  set free {}
-  if {[dict exists $groups "$k free"]} {
-    set free [dict get $groups "$k free"]
-  }
-  if {[dict exists $groups "$k gated"]} {
-    set gated [dict get $groups "$k gated"]
-    lassign [size_for spine_tap_$k $target $gated] gated_error gated_cell
-    set goal [mean_arrival $gated]
-  } else {
-    set gated {}
-    set gated_cell none
-    set goal $target
-  }
-  if {[llength $free]} {
-    lassign [size_for spine_free_$k $goal $free] free_error free_cell
-  } else {
-    set free_cell none
-  }
-  puts [format "htree: spine column %d, %d gated and %d free registers, taps %s and %s" \
-    $k [llength $gated] [llength $free] $gated_cell $free_cell]
+# earliest, mean and latest arrival of the pins at the slow corner
+proc spread {pins} {
+  set times [lmap pin $pins {dict get [arrival $pin] slow}]
+  return [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::max {*}$times]]
 }
+
+# a chain of slow buffers in front of the pins, placed at x, y
+set delay_cell BUFx2_ASAP7_75t_R
+set delay_count 0
+proc add_delay {pins count x y} {
+  global delay_cell delay_count
+  set net [[lindex $pins 0] getNet]
+  foreach pin $pins {
+    $pin disconnect
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    set net [add_buffer spine_delay_$delay_count $delay_cell $x $y $net]
+    incr delay_count
+  }
+  foreach pin $pins {
+    $pin connect $net
+  }
+}
+
+# every load of the tap, to pad the whole column behind it
+proc tap_loads {name} {
+  global block
+  set loads {}
+  foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The spine's registers are brought to the partitions' mean register arrival at the slow corner, and
+# kept under the latest that both the insertion limit and the skew over both levels allow.
+set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
+set target [expr {$partition_mean + ([view_insertion slow min] + [view_insertion slow max]) / 2}]
+set latest [expr {min(600.0, [tcl::mathfunc::min {*}$partition_times] + [view_insertion slow min] + 100.0) - 10.0}]
+set stage 25.0
+puts [format "htree: spine registers aimed at %.1f ps, latest %.1f ps" $target $latest]
+
+# Each column's taps are sized to bring its gated and its free registers to the target, and a tap
+# that is early even at the smallest size gets delay cells behind it.
+for {set k 0} {$k < [llength $columns]} {incr k} {
+  set cells {}
+  set counts {}
+  foreach tap [list spine_tap_$k spine_free_$k] kind {gated free} {
+    if {![dict exists $groups "$k $kind"]} {
+      lappend cells none
+      lappend counts 0
+      continue
+    }
+    set pins [dict get $groups "$k $kind"]
+    lappend counts [llength $pins]
+    lassign [size_for $tap $target $pins] error cell
+    set pads 0
+    for {set pass 0} {$pass < 3 && $error < -$stage / 2} {incr pass} {
+      set count [expr {int(round(-$error / $stage))}]
+      lassign [[$block findInst $tap] getLocation] x y
+      add_delay [tap_loads $tap] $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+      estimate_parasitics -placement
+      set mean [mean_arrival $pins]
+      set stage [expr {max(15.0, ($mean - $target - $error) / $count)}]
+      set error [expr {$mean - $target}]
+      incr pads $count
+    }
+    lappend cells "$cell+$pads"
+  }
+  puts [format "htree: spine column %d, %d gated and %d free registers, taps and delay cells %s and %s" $k \
+    {*}$counts {*}$cells]
+}
+
+# the delay cell right in front of the pin is taken out again
+proc drop_delay {pin} {
+  set net [$pin getNet]
+  set pad [[$net getFirstOutput] getInst]
+  if {![string match spine_delay_* [$pad getName]] || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set input [[$pad findITerm A] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $pin connect $input
+  return 1
+}
+
+# Each clock gate whose registers are still early gets delay cells in front of it, as long as its
+# latest register stays under the limit. A gate that a delay cell has taken past the limit loses it.
+# The cells are legalized before each measurement, since the placer can move them well away from the
+# gate in the east strip.
+for {set pass 0} {$pass < 4} {incr pass} {
+  set padded 0
+  set dropped 0
+  dict for {gate pins} $gate_registers {
+    lassign [spread $pins] low mean high
+    if {$high > $latest + 5.0} {
+      incr dropped [drop_delay [$gate findITerm CLK]]
+      continue
+    }
+    set count [expr {int(round(($target - $mean) / $stage))}]
+    set count [expr {min($count, int(floor(($latest - $high) / $stage)))}]
+    if {$count > 0 && $pass < 3} {
+      lassign [$gate getLocation] x y
+      add_delay [list [$gate findITerm CLK]] $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      incr padded
+    }
+  }
+  puts [format "htree: pass %d, %d clock gates padded, %d delay cells taken out" $pass $padded $dropped]
+  if {$padded + $dropped == 0} {
+    break
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+}
+
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spine_delay_* [$inst getName]]} {
+    lappend delay_cells $inst
+  }
+}
+puts [format "htree: %d delay cells below the spine taps" [llength $delay_cells]]
+lappend htree_buffers {*}$delay_cells
 foreach inst $htree_buffers {
   $inst setDoNotTouch 1
 }

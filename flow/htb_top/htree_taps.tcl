@@ -151,8 +151,9 @@ foreach inst [$block getInsts] {
   }
 }
 set gate_count [llength [lsearch -all [dict values $tree_cells] ICG*]]
-puts $report [format "clock cells: %d in the trunk, H-tree and spine taps, %d buffers and %d clock gates below the spine taps" \
-  $htree_count [expr {[dict size $tree_cells] - $gate_count}] $gate_count]
+set delay_count [llength [lsearch -all [dict keys $tree_cells] spine_delay_*]]
+puts $report [format "clock cells: %d in the trunk, H-tree and spine taps, %d buffers, %d delay cells and %d clock gates below the spine taps" \
+  $htree_count [expr {[dict size $tree_cells] - $gate_count - $delay_count}] $delay_count $gate_count]
 puts $report [format "worst slack: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 puts $report ""
 close $report

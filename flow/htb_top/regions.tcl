@@ -85,14 +85,10 @@ proc add_input_cones {members} {
 
 # response allocation
 # The bookkeeping of the four response buffers and the allocation between them close a loop in one
-# cycle, so they are fenced together across the east end of the spine, where the pin groups of the
-# four engines meet. The entry data and its clock gates stay with the engines. The registers loaded
-# from the order FIFOs stay free too, or the fence would take in the FIFOs' read multiplexers.
-# Both sides of the fence lie on the site grid, or the placement check counts the cells along them
-# as outside the region (DPL-0008).
-set allocation_west [expr {$east_end - round(50.0 * $dbu)}]
-set allocation_west [expr {$core_llx + (($allocation_west - $core_llx + $site_width - 1) / $site_width) * $site_width}]
-set allocation_east [expr {$core_llx + (($east_edge - $core_llx) / $site_width) * $site_width}]
+# cycle, so they are fenced together in the east strip, where the pin groups of the four engines meet.
+# The entry data and its clock gates stay with the engines. The registers loaded from the order FIFOs
+# stay free too, or the fence would take in the FIFOs' read multiplexers. Both sides of the fence lie
+# on the site grid, or the placement check counts the cells along them as outside the region (DPL-0008).
 set members [named_members {u_spine.u_rsp_xbar.} {
   {\.g_entry\\\[\d+\\\]\.data\\\[} {\.g_entry\\\[\d+\\\]\.u_entry_gate\.} {\.chain_slot\\\[} {\.stray_}
   {\.data_port\\\[} {\.fresh_head} {\.same_port\\\[} {\.had_request}
@@ -103,14 +99,31 @@ if {$named == 0} {
 }
 set members [add_input_cones $members]
 
-set region [odb::dbRegion_create $block allocation]
-odb::dbBox_create $region $allocation_west $spine_low $allocation_east $spine_high
-set group [odb::dbGroup_create $region allocation]
+# The fence takes the width of the strip and as many rows about the spine as a cell density of 70%
+# needs, which the loop needs to close in one cycle. Placed 50 um into the spine instead, its nets
+# took the M2 and M4 tracks where the buses of all eight ports leave the strip, and global routing
+# overflowed there.
+set density 0.7
 set area 0.0
 foreach inst [dict values $members] {
-  $group addInst $inst
   set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
 }
-set region_area [expr {($allocation_east - $allocation_west) * double($spine_high - $spine_low) / ($dbu * $dbu)}]
+set allocation_west [expr {$core_llx + (($east_end - $core_llx + $site_width - 1) / $site_width) * $site_width}]
+set allocation_east [expr {$core_llx + (($east_edge - $core_llx) / $site_width) * $site_width}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set height [expr {$area / $density * $dbu * $dbu / ($allocation_east - $allocation_west)}]
+set extra_rows [expr {int(ceil(($height - ($spine_high - $spine_low)) / (2.0 * $row_height)))}]
+set allocation_low [expr {$spine_low - $extra_rows * $row_height}]
+set allocation_high [expr {$spine_high + $extra_rows * $row_height}]
+
+set region [odb::dbRegion_create $block allocation]
+odb::dbBox_create $region $allocation_west $allocation_low $allocation_east $allocation_high
+set group [odb::dbGroup_create $region allocation]
+foreach inst [dict values $members] {
+  $group addInst $inst
+}
+set region_area [expr {($allocation_east - $allocation_west) * double($allocation_high - $allocation_low) / ($dbu * $dbu)}]
 puts [format "regions: allocation, %d named and %d more cells, %.0f of %.0f um2 (%.0f%%)" $named \
   [expr {[dict size $members] - $named}] $area $region_area [expr {100 * $area / $region_area}]]
+puts [format "regions: allocation x %.3f to %.3f, y %.3f to %.3f" [expr {$allocation_west / double($dbu)}] \
+  [expr {$allocation_east / double($dbu)}] [expr {$allocation_low / double($dbu)}] [expr {$allocation_high / double($dbu)}]]

@@ -6,6 +6,11 @@ set dbu [$block getDefUnits]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# M4 and M6 carry the straight runs of the buses along the spine and over the partitions, with few pins
+# to reach, so they keep a smaller reserve for detailed routing than the pin layers.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
+
 # The router holds every clock net above the leaves to the clock layers. Below the H-tree taps the spine
 # and hclk trees are short and sit among the spine's own logic, so they are routed as signals and
 # leave M6 and M7 to the H-tree and the buses that cross the partitions.

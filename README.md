@@ -39,7 +39,7 @@ Figures come from the runs named beside them. The partition's come from its whol
 
 The partition is signed off: its whole `signoff` run on the routed database of b17270e ends SIGNOFF PASS with 27 checks. That run followed the first change under the RTL freeze, asked for by the rtl check: the policer's pipeline registers no longer hold constant or repeated bits. The partition then starts at 53.6% utilization against 54%, because its side stayed at 106.11 um to keep the top's floorplan; this stands in `signoff/pending` until the next floorplan takes the side of 105.84 um that `make port-side` gives.
 
-The top is not signed off and has no routed database, GDS or whole `signoff` run yet. Its placement is 9 ps short at SS, and its clock stage meets the tap spread but not the spine's insertion (639 ps against 600) or the skew over both levels (188 ps against 100). Global routing now runs on the abstract without its M5 obstruction and leaves 4,935 tracks of overflow after ten extra iterations, nearly all in the fence of the response allocation at the spine's east end, at 72% density. Detailed routing of that result was started. Three changes for the next pass were tried on copies of this pass's databases and are not yet in the flow: the fence moved into the east strip with smaller M4 and M6 reserves (router-only overflow 36 tracks, placed WNS +26 ps), cloned clock gates with delay cells on the early spine columns (skew 106 ps, insertion 620 ps, setup and hold met after repair, all at placement estimates), and lockup latches at each change of spine column in the top's scan chains (runs/htb_top_route.rst). The top's scan chains shift after placement and after the clock tree. Flat timing has not been run, since it needs the top's routed layout and parasitics.
+The top is not signed off and has no routed database, GDS or whole `signoff` run yet. Its placement is 9 ps short at SS, and its clock stage meets the tap spread but not the spine's insertion (639 ps against 600) or the skew over both levels (188 ps against 100). Global routing now runs on the abstract without its M5 obstruction and leaves 4,935 tracks of overflow after ten extra iterations, nearly all in the fence of the response allocation at the spine's east end, at 72% density. Detailed routing of that result was started. Three changes for the next pass were tried on copies of this pass's databases and are now in the flow: the fence moved into the east strip with smaller M4 and M6 reserves (router-only overflow 36 tracks, placed WNS +26 ps), cloned clock gates with delay cells on the early spine columns (skew 106 ps, insertion 620 ps, setup and hold met after repair, all at placement estimates), and lockup latches at each change of spine column in the top's scan chains. Run together from synthesis, they took global routing to 788 tracks of overflow with every rule kept, but the clock stage's hold repair stopped at -159 ps on a shift path (runs/htb_top_route.rst). The top's scan chains shift after placement and after the clock tree. Flat timing has not been run, since it needs the top's routed layout and parasitics.
 
 The die is 488.70 x 244.35 um: two rows of four partitions of 106.11 um side (54% starting utilization), 10.10 um channels within a row, a 24 um spine between the rows and 4 um strips at the die edge, as the plan derives.
 
