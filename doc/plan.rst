@@ -881,9 +881,13 @@ both clock pins. Each end of level 1 also drives a spine leg, a buffer on
 the spine that feeds the spine taps of its two partition columns. The leg's
 buffer is sized until its taps arrive in the middle of the partition taps.
 Each column has two spine taps, one for its clock gates and one for its
-free registers. The tap nets and every gated net get their own tree,
-without latency padding, and the taps are sized so that the column's
-registers arrive with the partitions' mean register arrival. One spine tap
+free registers. The tap nets and every gated net get their own tree, and
+the taps are sized so that the column's registers arrive with the
+partitions' mean register arrival. A column tap still early at the
+smallest size, and an early clock gate, get BUFx2 delay cells, as long as
+no register of the gate passes 590 ps. A clock gate whose registers span
+more than 200 um is cloned for each group of registers within 100 um, and
+each gate tree's root buffer is placed at its gate. One spine tap
 for the whole spine was tried first and gave 1.1 ns of insertion, since the
 spine's registers span its full length and the builder padded the free
 branches against the gated ones.
