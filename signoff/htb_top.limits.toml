@@ -55,3 +55,7 @@ min = 3.95
 [[goal]]
 figure = "bench_responses_per_cycle"
 min = 3.95
+
+[[goal]]
+figure = "die_area_um2"
+max = 119414
