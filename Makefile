@@ -46,7 +46,7 @@ signoff-build-htb_top: signoff-build-htb_port
 	set -e; for stage in $(SIGNOFF_TOP_STAGES); do $(MAKE) --no-print-directory $$stage; done
 
 signoff-htb_port signoff-htb_top: signoff-%: signoff-build-%
-	$(SIGNOFF) run signoff/$*.toml -j $(CORES) --out build/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(CORES) --record --out build/signoff/$*
 
 # Flat timing reads the layouts and parasitics that both runs write, failed or not, so the own checks
 # come last in the goal list and wait for the builds alone.

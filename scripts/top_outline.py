@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Die and core outline of htb_top from the side of the htb_port abstract."""
+"""Die and core outline of htb_top, checked against the side of the htb_port abstract."""
 
 import argparse
 import math
@@ -9,6 +9,10 @@ EDGE = 4.0
 SPINE = 24.0
 ROW = 0.27
 CORE_INSET = 0.54
+
+# outline declared at RTL freeze
+DIE_WIDTH = 488.70
+DIE_HEIGHT = 244.35
 
 
 def partition_side(lef_path):
@@ -35,9 +39,12 @@ def main():
 
     side = partition_side(args.lef)
 
-    # two rows and the spine between, rounded up to whole rows; the width is twice the height
-    height = math.ceil(round((2 * EDGE + 2 * side + SPINE) / ROW, 6)) * ROW
-    width = 2 * height
+    # two rows and the spine between, rounded up to whole rows, must fit the declared outline
+    needed = math.ceil(round((2 * EDGE + 2 * side + SPINE) / ROW, 6)) * ROW
+    if needed > DIE_HEIGHT + 1e-6:
+        sys.exit(f"{args.lef}: two partitions of {side} um need a die {needed:.3f} um high, over {DIE_HEIGHT}")
+    width = DIE_WIDTH
+    height = DIE_HEIGHT
 
     if args.item == "side":
         print(f"{side:.3f}")

@@ -21,7 +21,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export PORT_SIDE ?= 106.11
+export PORT_SIDE ?= 105.84
 export PORT_MARGIN = 1.08
 export DIE_AREA = 0 0 $(PORT_SIDE) $(PORT_SIDE)
 PORT_CORE_TOP := $(shell python3 -c 'print(round($(PORT_SIDE) - $(PORT_MARGIN), 3))')

@@ -37,11 +37,11 @@ if {[$master getHeight] != [$master getWidth]} {
   error "floorplan: htb_port is not square"
 }
 
-# the outline must be the one that the partition's side gives
+# the declared outline must hold both rows and the spine; what is left over widens the spine
 set height [expr {$die_ury - $die_lly}]
 set width [expr {$die_urx - $die_llx}]
-if {$height < 2 * ($edge_gap + $side) + $spine_min || $height > 2 * ($edge_gap + $side) + $spine_min + $row_height} {
-  error "floorplan: die height $height does not follow from the partition side $side"
+if {$height < 2 * ($edge_gap + $side) + $spine_min} {
+  error "floorplan: die height $height is too small for the partition side $side"
 }
 if {abs($width - 2 * $height) > 0.001} {
   error "floorplan: die $width x $height is not 2:1"
