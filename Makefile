@@ -4,7 +4,8 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 
 .PHONY: all test test-bench test-flow bench pytest model clean port-picture top-picture signoff signoff-build-htb_port signoff-build-htb_top \
-        signoff-htb_port signoff-htb_top signoff-own-checks
+        signoff-htb_port signoff-htb_top signoff-own-checks \
+        signoff-handoff
 
 all: test
 
@@ -13,6 +14,7 @@ include mk/stamps.mk
 -include flow/top.mk
 -include mk/checks.mk
 -include mk/model.mk
+-include mk/handoff.mk
 
 bench:
 	$(SIGNOFF) run signoff/htb_top.toml --only lock,design,bench -j $(CORES) --out build/signoff/bench
@@ -37,7 +39,7 @@ SIGNOFF_PORT_STAGES = port-final port-views
 SIGNOFF_TOP_STAGES = top-place top-htree top-grt top-route top-eco top-final top-gds
 
 signoff:
-	$(MAKE) --no-print-directory -k -j1 signoff-htb_port signoff-htb_top signoff-own-checks
+	$(MAKE) --no-print-directory -k -j1 signoff-htb_port signoff-htb_top signoff-own-checks signoff-handoff
 
 signoff-build-htb_port:
 	set -e; for stage in $(SIGNOFF_PORT_STAGES); do $(MAKE) --no-print-directory $$stage; done
@@ -52,6 +54,10 @@ signoff-htb_port signoff-htb_top: signoff-%: signoff-build-%
 # come last in the goal list and wait for the builds alone.
 signoff-own-checks: signoff-build-htb_top
 	$(MAKE) --no-print-directory -k own-checks
+
+# the views take signoff's parasitics too, so they come after both runs as well
+signoff-handoff: signoff-build-htb_top
+	$(MAKE) --no-print-directory handoff
 
 # layout picture of the placed partition, kept in runs/
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef

@@ -26,8 +26,11 @@ set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
 # every input, the clocks included, comes from a BUFx4 of the neighbouring block, and every output drives
-# one gate of that block across about 20 um of wire (4 fF)
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# one gate of that block across about 20 um of wire (4 fF); the timing views are written with
+# HTB_NO_DRIVERS set, since write_timing_model folds the driver into every arc
+if {![info exists ::env(HTB_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
