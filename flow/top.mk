@@ -159,7 +159,7 @@ top-taps:
 
 # routing to M7, global first
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb \
-  $(call content_stamp,$(TOP_STAMPS)/5_1_grt,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/global_route.tcl)
+  $(call content_stamp,$(TOP_STAMPS)/5_1_grt,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/global_route.tcl $(TOP_HOOKS)/htree_hold.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $@
 

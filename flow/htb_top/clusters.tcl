@@ -3,11 +3,11 @@
 
 # A gate whose registers spread over the spine and the channels drives a tree far deeper than the
 # others (the request gates reach registers 250 um apart), so the clock stage clones it once for each
-# cluster of its registers. An order FIFO row whose registers sit in the two channels beside one
-# partition spans under 200 um, and uncloned it drove 110 um of wire across the partition from an
-# ICGx1, so the gate span equals the cluster span.
-set ::gate_span 100.0
-set ::cluster_span 100.0
+# cluster of its registers. With clusters of 100 um the builder's leaf buffers of the order FIFO rows
+# drove 4 to 7 registers over 84 to 209 um of signal wire, up to 396 ps of clock slew at TT, so a
+# cluster spans at most 40 um and the builder's leaf clusters 30.
+set ::gate_span 40.0
+set ::cluster_span 40.0
 set ::cluster_least 4
 
 # registers of a clock gate, each item {pin x y}, split at their widest gap until each cluster spans

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] htree_hold.tcl]
 
 # The flow's stage repairs after routing, reroutes what the repair moved and repairs antennas, and with
 # the overflow of the first pass its last estimate found no routes (EST-0005) after 48 minutes. This

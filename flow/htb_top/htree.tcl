@@ -3,7 +3,6 @@ load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 
 set trunk_cell BUFx16f_ASAP7_75t_L
@@ -115,16 +114,11 @@ set level2 [expr {$root_y - [lindex $rows 0]}]
 set level3 [expr {[lindex $pair_x 0] - [lindex $columns 0]}]
 puts [format "htree: root at (%.3f, %.3f), legs %.1f + %.1f + %.1f um" $root_x $root_y $level1 $level2 $level3]
 
-# double width and spacing on M6 and M7
-set widths {}
-set spacings {}
-foreach name {M6 M7} {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_double -width $widths -spacing $spacings
-set clock_rule [$block findNonDefaultRule clock_double]
+# Minimum width and one free track on each side, on M6 and M7. The kit allows only odd multiples of the
+# minimum width there (0.032, 0.16, 0.288 um and up), so double width breaks M6.W.3 at every wire end, and
+# the extraction rules hold one width per layer, so a wider wire reads no lower resistance at sign-off.
+create_ndr -name clock_spaced -spacing {M6 0.096 M7 0.096}
+set clock_rule [$block findNonDefaultRule clock_spaced]
 
 # every sink leaves the port net, which then feeds the trunk alone
 foreach iterm [concat $partition_pins $spine_sinks] {
@@ -294,16 +288,13 @@ foreach iterm $free_registers {
 
 source [file join [file dirname [info script]] lockup.tcl]
 
-# dont-touch on every H-tree net, and the rule on the port net and the trunk
-# The H-tree's own legs cross the partitions, where M6 is the only horizontal layer, and the global router
-# drops the rule net by net wherever it overflows, so the legs take default width and spacing.
+# dont-touch and the rule on the port net, the trunk and every H-tree net; the global route stage routes
+# them alone and holds them before any other net is routed (htree_hold.tcl)
 set htree_nets {}
 foreach net [$block getNets] {
   if {$net eq $clock_net || [string match htree_* [$net getName]]} {
     $net setSigType CLOCK
-    if {$net eq $clock_net || [string match htree_trunk_* [$net getName]]} {
-      $net setNonDefaultRule $clock_rule
-    }
+    $net setNonDefaultRule $clock_rule
     $net setDoNotTouch 1
     lappend htree_nets $net
   }
@@ -322,8 +313,9 @@ foreach inst $htree_buffers {
   $inst setPlacementStatus FIRM
 }
 
-# tap arrivals, with clock wires as M6, where the H-tree is routed
-set_wire_rc -clock -layer M6
+# Tap arrivals, with the H-tree's wires as extracted on the held routes of M6 and M7 with one free track
+# each side (vias and coupling included).
+set_wire_rc -clock -resistance 1.35e-02 -capacitance 1.20e-01
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -378,6 +370,11 @@ foreach half {west east} {
 }
 orfs_write_db $::env(RESULTS_DIR)/4_0_htree.odb
 
+# The trees below the spine taps are routed as signals on M2 to M7, so from here clock wires are
+# estimated as signal wires.
+set_wire_rc -clock -resistance 3.23e-02 -capacitance 1.73e-01
+estimate_parasitics -placement
+
 # The spine trees are built below their taps from a clock defined there for the time of the build.
 # Each gated net is listed, so that it gets its own tree, and the builder pads no branch.
 foreach iterm $gates {
@@ -389,7 +386,7 @@ set clock_period [get_property [get_clocks clk] period]
 delete_clock [get_clocks clk]
 create_clock -name spine_tree -period $clock_period [get_pins {spine_tap_*/Y spine_free_*/Y}]
 clock_tree_synthesis -clk_nets $tree_names -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+  -sink_clustering_max_diameter 30 -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 delete_clock [get_clocks spine_tree]
 create_clock -name clk -period $clock_period [get_ports clk]
 set_propagated_clock [all_clocks]

@@ -11,9 +11,9 @@ if {[info exists ::env(TOP_TAPS_SPEF)] && $::env(TOP_TAPS_SPEF) ne ""} {
   read_spef $::env(TOP_TAPS_SPEF)
   set parasitics "extracted ([file tail $::env(TOP_TAPS_SPEF)])"
 } else {
-  set_wire_rc -clock -layer M6
+  set_wire_rc -clock -resistance 1.35e-02 -capacitance 1.20e-01
   estimate_parasitics -placement
-  set parasitics "estimated from placement, clock wires as M6"
+  set parasitics "estimated from placement, H-tree wires as held and extracted"
 }
 
 # Arrivals are taken midway between early and late, which is the nominal delay under the symmetric derates.
