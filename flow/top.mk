@@ -139,6 +139,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
 # tap arrivals, one corner a session
 top_taps_corner_slow = WC
 top_taps_corner_fast = BC
+top_taps_spef_slow = SS
+top_taps_spef_fast = FF
 TOP_TAPS_DB ?= $(TOP_RESULTS)/4_cts.odb
 TOP_TAPS_SPEF ?=
 TOP_TAPS_REPORT ?= $(TOP_REPORTS)/htree_taps.rpt
@@ -150,17 +152,18 @@ $(TOP_REPORTS)/htree_taps.rpt: $(TOP_RESULTS)/4_cts.odb \
 top-taps:
 	mkdir -p $(dir $(TOP_TAPS_REPORT))
 	rm -f $(TOP_TAPS_REPORT)
-	$(foreach corner,slow fast,TOP_TAPS_CORNER=$(corner) TOP_TAPS_DB=$(TOP_TAPS_DB) TOP_TAPS_SPEF='$(TOP_TAPS_SPEF)' \
+	status=0; $(foreach corner,slow fast,TOP_TAPS_CORNER=$(corner) TOP_TAPS_DB=$(TOP_TAPS_DB) \
+	  TOP_TAPS_SPEF='$(subst CORNER,$(top_taps_spef_$(corner)),$(TOP_TAPS_SPEF))' $(if $(TOP_TAPS_LIMIT),TOP_TAPS_LIMIT=$(TOP_TAPS_LIMIT)) \
 	  TOP_TAPS_REPORT=$(TOP_TAPS_REPORT) TOP_SDC=$(TOP_SDC) TOP_PORT_VIEWS=$(TOP_PORT_VIEWS) \
 	  TOP_TAPS_LIBS='$(call kit_libs,$(top_taps_corner_$(corner))) $(TOP_PORT_VIEWS)/htb_port_$(corner).lib' \
 	  openroad -exit -no_splash -threads $(TOP_CORES) $(TOP_HOOKS)/htree_taps.tcl \
-	  > $(TOP_REPORTS)/htree_taps_$(corner).log 2>&1 || { tail -20 $(TOP_REPORTS)/htree_taps_$(corner).log; exit 1; };)
-	cat $(TOP_TAPS_REPORT)
+	  > $(basename $(TOP_TAPS_REPORT))_$(corner).log 2>&1 || { tail -5 $(basename $(TOP_TAPS_REPORT))_$(corner).log; status=1; };) \
+	cat $(TOP_TAPS_REPORT); exit $$status
 
 # routing to M7, global first
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb \
-  $(call content_stamp,$(TOP_STAMPS)/5_1_grt,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/global_route.tcl $(TOP_HOOKS)/htree_hold.tcl)
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+  $(call content_stamp,$(TOP_STAMPS)/5_1_grt,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/global_route.tcl $(TOP_HOOKS)/htree_hold.tcl $(TOP_SDC))
+	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $@
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(TOP_STAMPS)/5_2_route,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_HOOKS)/routed.tcl)

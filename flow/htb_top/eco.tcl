@@ -43,6 +43,16 @@ proc eco_report {label} {
   puts "eco: $label slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
 
+proc eco_wired_nets {} {
+  set wired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr wired
+    }
+  }
+  return $wired
+}
+
 eco_parasitics 5_4_eco_before
 eco_report before
 
@@ -57,12 +67,14 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+puts "eco: [eco_wired_nets] nets with wires before the repair"
 
 spine_taps_off 1
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 spine_taps_off 0
 estimate_parasitics -global_routing
 global_route -start_incremental
+puts "eco: [eco_wired_nets] nets with wires after the global route"
 
 # The placement stage's remove_buffers takes out the scan_en buffer of the floorplan, and repair_design
 # leaves a net that a port drives, so a scan_en that reaches the SE pins itself gets its buffer again.
@@ -80,10 +92,12 @@ if {[llength [$scan_port_net getITerms]] > 1} {
 }
 
 repair_design
+puts "eco: [eco_wired_nets] nets with wires after repair_design"
 # Removing a buffer merges two nets, which incremental global routing could not follow on the routed
 # database (GRT-0013), so the setup repair keeps every buffer.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+puts "eco: [eco_wired_nets] nets with wires after repair_timing"
 
 # only the new and resized cells move
 set unchanged {}
@@ -131,6 +145,8 @@ dict for {name inst_before} $before {
     incr removed
   }
 }
+# The incremental global route has already taken the wires off each net that it routed again during
+# the repairs, so most touched nets arrive here without wires (the fourth pass destroyed none here).
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -139,10 +155,27 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "eco: $added cells added, $changed resized or moved, $removed removed; wires of $destroyed nets destroyed"
+puts "eco: $added cells added, $changed resized or moved, $removed removed; [dict size $touched] nets touched, wires of $destroyed destroyed here"
 
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# nets left without wires for the detailed router
+set unrouted 0
+set untouched 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr unrouted
+  if {![dict exists $touched [$net getName]]} {
+    incr untouched
+  }
+}
+puts "eco: $unrouted nets without wires go to the detailed router, $untouched of them not on a changed cell"
 
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \

@@ -154,6 +154,21 @@ set gate_count [llength [lsearch -all [dict values $tree_cells] ICG*]]
 set delay_count [llength [lsearch -all [dict keys $tree_cells] spine_delay_*]]
 puts $report [format "clock cells: %d in the trunk, H-tree and spine taps, %d buffers, %d delay cells and %d clock gates below the spine taps" \
   $htree_count [expr {[dict size $tree_cells] - $gate_count - $delay_count}] $delay_count $gate_count]
+
+# the AHB clock's own tree
+set hclk_times {}
+foreach pin [all_registers -clock_pins -edge_triggered -clock hclk] {
+  lappend hclk_times [arrival [get_full_name $pin]]
+}
+if {![llength $hclk_times]} {
+  error "htree_taps: no register of hclk"
+}
+puts $report [format "hclk registers from the hclk pin: %.1f to %.1f ps, %d registers" \
+  [tcl::mathfunc::min {*}$hclk_times] [tcl::mathfunc::max {*}$hclk_times] [llength $hclk_times]]
 puts $report [format "worst slack: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 puts $report ""
 close $report
+
+if {[info exists ::env(TOP_TAPS_LIMIT)] && $spread > $::env(TOP_TAPS_LIMIT)} {
+  error [format "htree_taps: tap arrival spread %.1f ps at the %s corner, over %s ps" $spread $corner $::env(TOP_TAPS_LIMIT)]
+}
