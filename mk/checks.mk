@@ -22,9 +22,11 @@ check_libs = $(call kit_libs,$(check_corner_$(1))) $(check_memory_libs)
 check_models = --libs $(call kit_libs,WC) --clock-gate tb/cells/ICGx1_ASAP7_75t_R.sv --macros $(wildcard macros/*.sv)
 
 .PHONY: own-checks scan-shift scan-shift-port scan-shift-top flat-timing flat-timing-slow flat-timing-fast \
+        flat-timing-shift-slow flat-timing-shift-fast partition-budgets taps-extracted \
         flat-timing-placed design-targets design-targets-port design-targets-top four-state
 
-own-checks: scan-shift flat-timing design-targets four-state
+# the budgets read the flat runs' logs, failed or not, so they come after them
+own-checks: scan-shift flat-timing partition-budgets taps-extracted design-targets four-state
 
 # The databases are read where they stand and never named as prerequisites, so that no check starts a flow.
 # Each check writes its own netlist, from the database $(1) to the file $(2).
@@ -56,7 +58,7 @@ FLAT_PORT_SPEF ?= build/signoff/htb_port/parasitics/CORNER.spef
 flat_spef_slow = SS
 flat_spef_fast = FF
 
-flat-timing: flat-timing-slow flat-timing-fast
+flat-timing: flat-timing-slow flat-timing-fast flat-timing-shift-slow flat-timing-shift-fast
 
 flat-timing-slow flat-timing-fast: flat-timing-%:
 	mkdir -p $(CHECKS_WORK)/flat_timing
@@ -65,6 +67,29 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 	  --top-spef $(subst CORNER,$(flat_spef_$*),$(FLAT_TOP_SPEF)) --port-spef $(subst CORNER,$(flat_spef_$*),$(FLAT_PORT_SPEF)) \
 	  --sdc constraints/htb_top_func.sdc --insertion-ps $(INSERTION_PS) --skew-ps $(SKEW_PS) \
 	  --log $(CHECKS_WORK)/flat_timing/$*.log
+
+# shift across the levels: hold at both corners, setup at the shift period
+flat-timing-shift-slow flat-timing-shift-fast: flat-timing-shift-%:
+	mkdir -p $(CHECKS_WORK)/flat_timing
+	$(CHECKS_PYTHON) scripts/flat_timing.py --corner $* --mode shift --libs $(call check_libs,$*) \
+	  --top-netlist $(FLAT_TOP_NETLIST) --port-netlist $(FLAT_PORT_NETLIST) \
+	  --top-spef $(subst CORNER,$(flat_spef_$*),$(FLAT_TOP_SPEF)) --port-spef $(subst CORNER,$(flat_spef_$*),$(FLAT_PORT_SPEF)) \
+	  --sdc constraints/htb_top_shift.sdc --insertion-ps $(INSERTION_PS) --skew-ps $(SKEW_PS) \
+	  --log $(CHECKS_WORK)/flat_timing/shift_$*.log
+
+# tap arrivals of the signed-off top on its extracted parasitics, judged against the tap spread limit
+TAP_SPREAD_PS = 20
+
+taps-extracted:
+	$(MAKE) --no-print-directory top-taps TOP_TAPS_DB=$(CURDIR)/build/signoff/htb_top/layout/final.odb \
+	  TOP_TAPS_SPEF=$(CURDIR)/build/signoff/htb_top/parasitics/CORNER.spef TOP_TAPS_LIMIT=$(TAP_SPREAD_PS) \
+	  TOP_TAPS_REPORT=$(CHECKS_WORK)/taps/htree_taps.rpt
+
+# budgets of each partition copy at its pins, from the flat runs at SS, against the partition's constraints
+partition-budgets:
+	$(CHECKS_PYTHON) scripts/partition_budgets.py --func-log $(CHECKS_WORK)/flat_timing/slow.log \
+	  --shift-log $(CHECKS_WORK)/flat_timing/shift_slow.log --func-sdc constraints/htb_port_func.sdc \
+	  --shift-sdc constraints/htb_port_shift.sdc --out $(CHECKS_WORK)/budgets --table runs/partition_budgets.rst
 
 # The same on the placed databases with parasitics estimated from placement, to try the script before
 # anything is routed. The kit has one RC set, so one estimate serves both corners. No clock tree is built

@@ -24,6 +24,7 @@ def figure(pattern, log, corner, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", choices=["slow", "fast"], required=True)
+    parser.add_argument("--mode", choices=["func", "shift"], default="func")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--port-netlist", required=True)
@@ -36,7 +37,8 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
     options = parser.parse_args()
-    corner = options.corner
+    # the shift mode's keys carry its name, the functional mode's keep the corner alone
+    corner = options.corner if options.mode == "func" else f"shift_{options.corner}"
 
     inputs = {"top netlist": options.top_netlist, "partition netlist": options.port_netlist,
               "top SPEF": options.top_spef, "partition SPEF": options.port_spef, "SDC": options.sdc}
@@ -45,7 +47,7 @@ def main():
     if missing:
         fail(corner, [("input", f"missing {', '.join(missing)}")])
 
-    environment = dict(os.environ, FLAT_CORNER=corner, FLAT_LIBS=" ".join(options.libs),
+    environment = dict(os.environ, FLAT_CORNER=options.corner, FLAT_LIBS=" ".join(options.libs),
                        FLAT_TOP_NETLIST=options.top_netlist, FLAT_PORT_NETLIST=options.port_netlist,
                        FLAT_TOP_SPEF=options.top_spef, FLAT_PORT_SPEF=options.port_spef, FLAT_SDC=options.sdc)
     script = pathlib.Path(__file__).with_name("flat_timing.tcl")
@@ -91,15 +93,16 @@ def main():
     if unannotated or partial:
         failures.append(("parasitics", f"{len(unannotated)} drivers without parasitics and {partial} partly annotated, "
                         f"first {', '.join(unannotated[:3])}"))
-    if corner == "slow" and setup < 0:
+    if options.corner == "slow" and setup < 0:
         failures.append(("setup", f"setup WNS {setup:.1f} ps, TNS {setup_total:.1f} ps"))
     if hold < 0:
         failures.append(("hold", f"hold WNS {hold:.1f} ps, TNS {hold_total:.1f} ps"))
-    if unclocked or registers == 0:
+    if (unclocked and options.mode == "func") or registers == 0:
         failures.append(("clock", f"{unclocked} registers of clk without a clock arrival, {registers} with one"))
-    if insertion > options.insertion_ps:
+    # the clock targets are the functional mode's
+    if options.mode == "func" and insertion > options.insertion_ps:
         failures.append(("insertion", f"insertion delay {insertion:.1f} ps, limit {options.insertion_ps:.0f}"))
-    if skew > options.skew_ps:
+    if options.mode == "func" and skew > options.skew_ps:
         failures.append(("skew", f"skew {skew:.1f} ps over both levels, limit {options.skew_ps:.0f}"))
     if failures:
         fail(corner, failures)

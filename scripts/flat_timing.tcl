@@ -66,13 +66,16 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -format full_clock_expanded -digits 1
 
+# boundary times of the partition copies, for their budgets
+source [file join [file dirname [info script]] partition_budgets.tcl]
+
 # clock arrival at the registers of clk on both levels, without the OCV derates, as the tree was built
 unset_timing_derate
 set arrivals {}
 set missing 0
 foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq ""} {
+  if {$arrival eq "" || abs($arrival) > 1e9} {
     incr missing
     continue
   }
@@ -84,8 +87,8 @@ set all {}
 dict for {level values} $arrivals {
   set values [lsort -real $values]
   lappend all {*}$values
-  puts [format "flat: %s level %s registers %d insertion %.1f to %.1f" $corner $level [llength $values] \
-    [lindex $values 0] [lindex $values end]]
+  puts [format "flat: %s level %s registers %d insertion %.1f to %.1f mean %.1f" $corner $level [llength $values] \
+    [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 set all [lsort -real $all]
 puts "flat: $corner registers without a clock arrival $missing"
