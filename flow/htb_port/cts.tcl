@@ -14,3 +14,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: $released sram clock pins taken off the clock"
+
+# the tree builder divides its h-tree down to 15 sinks a region, which left single buffers driving 80 to 90 um
+# of branch across the policer's gated registers; with a fanout limit of 10 it divides once more, and the limit
+# is lifted again after the tree
+set_max_fanout 10 [current_design]

@@ -1,3 +1,6 @@
+# the fanout limit was for the tree builder alone
+set_max_fanout 100000 [current_design]
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
