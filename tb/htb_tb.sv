@@ -224,6 +224,7 @@ module htb_tb;
   bit ahb_running = 0;
   int ahb_done = 0;
   int worst_held = 0;
+  int pairs_checked = 0;
 
   function automatic int unsigned random32();
     random_state ^= random_state << 13;
@@ -2641,6 +2642,151 @@ module htb_tb;
     drain(500);
   endtask
 
+  // one descriptor of port p, granted alone, and the engine that takes it
+  task automatic dispatch_alone(int p, output int engine);
+    int received [NUM_ENGINES];
+    int wait_count;
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      received[e] = u_engines.received[e];
+    end
+    u_hosts.push(p, 1, 20);
+    u_hosts.scripted(p);
+    engine = -1;
+    wait_count = 0;
+    while (engine < 0) begin
+      @(negedge clk);
+      wait_count++;
+      if (wait_count > 100) begin
+        fail($sformatf("bench: a descriptor of port %0d for the same-arrival test not sent", p));
+      end
+      /* verilator unroll_disable */
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (u_engines.received[e] != received[e]) begin
+          engine = e;
+        end
+      end
+    end
+  endtask
+
+  // Port p's oldest awaited slot k and the slot after it arrive in one cycle, at engines m and m + 1.
+  // Engine m also releases a response of port q in that cycle, the second of a pair that arrived the
+  // cycle before, so k leaves a cycle late, from its engine's buffer. In the next cycle two younger
+  // responses of port p arrive together at the other engines. Since k + 1 arrived with the oldest, it
+  // must leave right after k and ahead of them, so the host takes it in the cycle after k. Engines are
+  // placed by the round-robin order of the grants, with descriptors of port r in between, and the
+  // crossbar's engine order rotates every cycle, so each phase is tried.
+  task automatic pair_behind_held(int m, int phase);
+    int p;
+    int q;
+    int r;
+    int last;
+    int got;
+    int first;
+    int targets [6];
+    int ports [6];
+    int lead [NUM_ENGINES];
+    bit placed [NUM_ENGINES];
+    logic [9:0] front [NUM_ENGINES];
+    longint oldest_left;
+    longint next_left;
+    int wait_count;
+    p = 2 * m + phase % 2;
+    q = (p + 3) % NUM_PORTS;
+    r = (p + 5) % NUM_PORTS;
+    drain(500);
+    hosts_ready(100, 0, 1);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 1, 0, 100);
+      u_engines.hold[e] = 1;
+      lead[e] = 0;
+      placed[e] = 0;
+    end
+
+    // q, q + 1, then k to k + 3
+    targets = '{(m + 3) % NUM_ENGINES, m, m, (m + 1) % NUM_ENGINES, (m + 3) % NUM_ENGINES, (m + 2) % NUM_ENGINES};
+    ports = '{q, q, p, p, p, p};
+    first = u_score.taken[p];
+    dispatch_alone(r, last);
+    lead[last]++;
+    /* verilator unroll_disable */
+    foreach (targets[i]) begin
+      while ((last + 1) % NUM_ENGINES != targets[i]) begin
+        dispatch_alone(r, last);
+        if (!placed[last]) begin
+          lead[last]++;
+        end
+      end
+      if (!placed[targets[i]]) begin
+        front[targets[i]] = {3'(ports[i]), 7'(u_score.taken[ports[i]] % REORDER_ENTRIES)};
+      end
+      dispatch_alone(ports[i], got);
+      if (got != targets[i]) begin
+        fail($sformatf("bench: port %0d descriptor went to engine %0d, not to engine %0d as the round-robin order gives", ports[i], got, targets[i]));
+      end
+      placed[got] = 1;
+      last = got;
+    end
+    clocks(4);
+
+    // the descriptors of port r ahead of the test's own leave first
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < lead[e]; i++) begin
+        u_engines.hold[e] = 0;
+        @(negedge clk);
+        u_engines.hold[e] = 1;
+        clocks(2);
+      end
+    end
+    clocks(20);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (u_engines.work[e].size() == 0 || {u_engines.work[e][0][TAG_PORT_LSB +: 3], u_engines.work[e][0][134:128]} != front[e]) begin
+        fail($sformatf("bench: engine %0d does not hold port %0d slot %0d first", e, front[e][9:7], front[e][6:0]));
+      end
+    end
+
+    // q and q + 1, then k, k + 1 and port r, then k + 2 and k + 3
+    while (cycle() % 4 != phase) begin
+      @(negedge clk);
+    end
+    u_engines.hold[(m + 3) % NUM_ENGINES] = 0;
+    u_engines.hold[m] = 0;
+    @(negedge clk);
+    u_engines.hold[(m + 1) % NUM_ENGINES] = 0;
+    @(negedge clk);
+    u_engines.hold[m] = 1;
+    u_engines.hold[(m + 1) % NUM_ENGINES] = 1;
+    u_engines.hold[(m + 2) % NUM_ENGINES] = 0;
+    @(negedge clk);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.hold[e] = 1;
+    end
+
+    oldest_left = -1;
+    next_left = -1;
+    wait_count = 0;
+    while (next_left < 0 && wait_count < 60) begin
+      @(negedge clk);
+      wait_count++;
+      if (oldest_left < 0 && u_score.answered[p] > first) begin
+        oldest_left = cycle();
+      end
+      if (u_score.answered[p] > first + 1) begin
+        next_left = cycle();
+      end
+    end
+    check(oldest_left >= 0 && next_left == oldest_left + 1,
+          $sformatf("port %0d slot %0d, which arrived with the oldest awaited slot %0d, taken %0d cycles after it, not in the next cycle (engine %0d, phase %0d)",
+                    p, (first + 1) % REORDER_ENTRIES, first % REORDER_ENTRIES, next_left - oldest_left, m, phase));
+    pairs_checked++;
+    drain(500);
+  endtask
+
   // every stray sent in turn by the idle engines, whatever their credits
   task automatic stray_flood(int count);
     int first_total;
@@ -2765,6 +2911,16 @@ module htb_tb;
       end
     end
     $display("oldest awaited behind held responses: credit back after at most %0d cycles", worst_held);
+
+    // a response that arrived with the oldest awaited slot follows it at once, ahead of younger ones
+    /* verilator unroll_disable */
+    for (int m = 0; m < NUM_ENGINES; m++) begin
+      /* verilator unroll_disable */
+      for (int phase = 0; phase < 4; phase++) begin
+        pair_behind_held(m, phase);
+      end
+    end
+    $display("next slot of the oldest awaited, arrived with it: taken in the cycle after it in %0d cases", pairs_checked);
 
     // a response with no request outstanding, at each engine in turn
     /* verilator unroll_disable */
