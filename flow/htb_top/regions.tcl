@@ -8,7 +8,13 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 # The port buffers of the engine pins stay in a strip along the east edge, outside every region.
 set port_strip [expr {round(3.0 * $dbu)}]
 set halo [expr {round(1.08 * $dbu)}]
-set east_end [expr {[[[$block findInst u_port3] getBBox] xMax] + $halo}]
+set partition_east [[[$block findInst u_port3] getBBox] xMax]
+
+# Detailed routing left most of its violations in the corners where the spine meets the east strip, when
+# the allocation began one halo from the partitions' east edges. A channel free of cells now separates
+# them, so that the nets that turn from the spine into the strip have M2 to M5 there.
+set east_channel [expr {round(2.16 * $dbu)}]
+set east_end [expr {$partition_east + $halo + $east_channel}]
 set east_edge [expr {$core_urx - $port_strip}]
 set spine_low [expr {[[[$block findInst u_port7] getBBox] yMax] + $halo}]
 set spine_high [expr {[[[$block findInst u_port3] getBBox] yMin] - $halo}]
@@ -127,3 +133,6 @@ puts [format "regions: allocation, %d named and %d more cells, %.0f of %.0f um2 
   [expr {[dict size $members] - $named}] $area $region_area [expr {100 * $area / $region_area}]]
 puts [format "regions: allocation x %.3f to %.3f, y %.3f to %.3f" [expr {$allocation_west / double($dbu)}] \
   [expr {$allocation_east / double($dbu)}] [expr {$allocation_low / double($dbu)}] [expr {$allocation_high / double($dbu)}]]
+
+puts [format "regions: east channel x %.3f to %.3f, blocked after global placement" [expr {$partition_east / double($dbu)}] \
+  [expr {$allocation_west / double($dbu)}]]
