@@ -1,0 +1,242 @@
+Closure trials and the fifth pass
+=================================
+
+The fourth pass (runs/htb_top_route.rst, section Fourth pass) left the top
+open in slack, clocks, electrical, routing, drc, lvs and ir. Its databases
+were read again, class by class, and each proposed change was tried on a
+copy of the fourth pass's stage databases before it went into the fifth
+pass. Trials ran at three or four threads beside each other. Figures below
+name the database they came from.
+
+Clock over both levels
+----------------------
+
+The tap report, run for the first time on the extracted parasitics of the
+routed fourth pass (``make taps-extracted`` on the signoff layout and its
+SPEF), disagrees with the estimates that the clock stage balanced on::
+
+    tap arrival spread: 61.4 ps (limit 20)                  slow corner
+    insertion from the clk pin: 606.8 to 850.7 ps (limit 600)
+    skew over both levels: 243.8 ps (limit 100)
+    hclk registers from the hclk pin: 96.5 to 105.2 ps, 122 registers
+
+    tap arrival spread: 53.7 ps (limit 20)                  fast corner
+    insertion from the clk pin: 434.9 to 621.7 ps (limit 600)
+
+On placement estimates the same database read 3.6 ps of spread at SS. The
+segments of the trunk and H-tree were timed on both, one corner a session:
+
+.. list-table:: Clock segments of the fourth pass at SS, estimate and extraction (ps)
+   :header-rows: 1
+
+   * - segment
+     - estimate
+     - extracted
+   * - pin to the second trunk buffer
+     - 65.3
+     - 54.3
+   * - second trunk buffer to the root
+     - 74.9
+     - 80.2
+   * - root net to the west and east halves
+     - 17.4, 17.0
+     - 116.7, 145.6
+   * - half buffers, west and east
+     - 38.7, 38.5
+     - 61.3, 68.0
+   * - spine legs to the spine taps
+     - 5.9 to 6.9
+     - 14.1 to 20.8
+
+The root net was routed 530 um long against 232 um laid out, over the
+north partitions and up to y 224 um, because M6 along the spine was full.
+Its east branch is about 55 um longer than the west one, and the slower
+slew at the east half buffer (462 against 377 ps) adds to it, which makes
+the east four partitions about 55 ps later than the west four. The trunk's
+double-width rule bought nothing: the extraction rules hold one width a
+layer, so a 64 nm M6 wire extracts at 13.1 to 13.4 ohm/um, like a 32 nm
+one. Its wire ends also broke M6.W.3, since the kit allows only odd
+multiples of the minimum width there (the two markers at the root).
+
+The clock stage now routes the ``clk`` port net, the trunk and the H-tree
+alone before any other net and holds them as special wires through global
+and detailed routing, and attaches their wires again after detailed
+routing (``htree_hold.tcl``, ``routed.tcl``). The nets take a rule of
+minimum width with one free track on each side. Tried on a copy of the
+fourth pass's clock database, the twelve nets routed clean at their
+planned lengths (root 231.8 um on M6, trunk 186.7 um, spine legs 117 um),
+1,580 um in all against 2,105 um in the fourth pass's route, and the
+global route of the rest around them ended at 720 tracks of overflow
+against 1,542. The clock stage's estimate is set from the extraction
+(``set_wire_rc -clock -resistance 1.35e-02 -capacitance 1.20e-01`` for the
+held H-tree, the signal values below the spine taps), which put each
+segment within 1.6 to 5% of its extracted delay. Larger trunk, half or row
+buffers and a third or fourth trunk buffer all made the taps later on
+those figures, so the buffers stay as they are.
+
+The order FIFO rows' clock slew (396 ps at TT) comes from the tree
+builder's leaf buffers, each driving four to seven registers over 84 to
+209 um of signal wire, not from the clock gates. Gate and cluster spans
+fall from 100 to 40 um and the builder's leaf clusters to 30 um.
+
+The plan's insertion budget does not hold as split. On the extracted
+segments the trunk takes about 135 ps at SS (120 ps with held routes)
+against its 190, and the legs 148 ps with held routes against 127, while
+the tree below a partition's tap took 194 to 283 ps in the partition's
+view against 250.
+
+Partition clock tree
+--------------------
+
+The signed-off partition has 69.5 ps of clock skew at SS over its
+registers, most of it from the tree builder's H-tree, which stops dividing
+at 15 sinks a region and left single buffers driving 60 to 96 um of branch
+across the policer's gated registers. The late leaves behind those
+branches arrive last. Trials at the new side of 105.84 um, each from the
+same placement:
+
+.. list-table:: Partition register skew, SS / FF (ps)
+   :header-rows: 1
+
+   * - tree
+     - estimate
+     - global route
+   * - as signed off (106.11 um, for reference)
+     - 39.8 / 36.1
+     - 65.9 / 63.8
+   * - stock options
+     - 42.2 / 40.4
+     - 60.9 / 58.0
+   * - buffers every 25 um
+     - 47.3 / 35.0
+     - 104.8 / 95.5
+   * - fanout limit of 6
+     - 40.5 / 30.2
+     - 65.9 / 51.8
+   * - fanout limit of 10 (taken)
+     - 32.1 / 30.9
+     - 52.9 / 44.7
+
+Balancing levels, other buffer lists and obstruction awareness did not
+help. With the fanout limit of 10 the tree step's estimate is 224.7 to
+256.7 ps at SS (mean 240.0), 1,716 hold buffers. The remaining skew lies in
+a few late leaves of the policer's gated trees and in the coarse balancing
+between gate groups, which the builder evens out with whole BUFx24 delay
+buffers of about 27 ps. The 40 ps aimed at was not reached.
+
+Placement of the spine
+----------------------
+
+The east corners, where 802 of the fourth pass's 831 detailed-route
+violations lay, get a channel of 2.16 um between the partitions' east
+edges and the allocation, blocked after global placement (a blockage
+beside a region during global placement counts as area inside it and
+stopped the placer with GPL-0301). Their global-route overflow fell from
+63 and 23 tracks to 0 and 0 in three placements.
+
+Regions for the response multiplexers beside each port's ``rsp_data``
+pins and for the order FIFOs' storage were placed four ways:
+
+.. list-table:: Placement trials at SS, placed timing and router-only overflow
+   :header-rows: 1
+
+   * - placement
+     - WNS / TNS (ps)
+     - overflow (tracks)
+   * - fourth pass
+     - -117.2 / -561
+     - 367
+   * - response regions
+     - -4.0
+     - 102
+   * - response regions and corner blockages
+     - -123.2
+     - 1,081
+   * - response and FIFO regions in a line, east channel
+     - -204.7 / -2,258
+     - 898
+   * - FIFO regions of full spine height, east channel
+     - -400.1 / -50,590
+     - 5,574
+   * - response regions, FIFO regions in the band between, east channel
+     - -365.9 / -3,126
+     - 501
+
+The FIFO regions make the FIFOs' own read paths pass (+82 to +256 ps
+against -117.2), but the registers loaded from them (``chain_slot``,
+``select``, ``released_port``) follow them away from the allocation, and
+full-height regions close the spine to every other cell. Three of the four
+placements with response regions overflowed more than without, and both
+whose timing was read lost ``chain_slot``. Neither kind of region is in
+the flow. A larger global-route reserve on M2 and M4 over the spine alone
+raised the overflow of the last placement from 501 to 3,952 tracks.
+
+The request crossbar's selection is one OR4 of four AO22 gates a bit,
+which pairs ports of different columns up to 350 um apart, so no region
+can place it column by column. Merging it along the spine needs a change
+of the RTL, which was not made; its paths pass with 246 to 547 ps.
+
+Over the partitions the router already puts about 1,120 wires of each row
+on M6 at x = 340 um, more than the 680 of the plan; the overflow is in the
+spine's own M2 and M4.
+
+Power grid
+----------
+
+The ir check draws a partition's current from the middle of each of its
+0.12 um M5 supply pins (about 3.9 ohm/um), so the drop is set by the
+distance from that point to the nearest M5-M6 via of the same net. In the
+fourth pass's grid the nearest M6 strap lay 0.8 to 0.9 um from the middle
+for VDD and 4.1 to 4.2 um for VSS, and one 0.288 um strap carried nearly
+the whole partition's current (about 83 mA). That is the difference
+between VDD 4.96% and VSS 7.60%. The VSS side also has fewer M6 straps
+over a partition (10 against 11) and fewer bumps (40 against 45), which
+count for less. With M5 ideal the drop was 0.51% and 0.66%.
+
+.. list-table:: Static IR drop on the fourth pass's placement, grid rebuilt (VDD / VSS)
+   :header-rows: 1
+
+   * - grid
+     - worst
+     - partitions
+     - overflow (tracks)
+   * - fourth pass
+     - 4.96% / 7.60%
+     - 4.33 to 4.96% / 7.23 to 7.60%
+     - 392
+   * - partition macro grid with M6 and M8 pairs at the pins' middle
+     - 5.26% / 2.37%
+     - 2.44 to 2.58% / 1.91 to 2.37%
+     - 368
+   * - top grid with M6 and M8 pairs on the pins' phase, M9 1.5 um at 5 um (taken)
+     - 3.65% / 3.61%
+     - 3.13 to 3.65% / 2.66 to 3.62%
+     - 335
+   * - the same with a second M6 pair every 10 um
+     - 3.08% / 2.77%
+     - 2.58 to 3.08% / 1.88 to 2.77%
+     - not routed
+
+The macro grid cut the top grid's M8 over the north edge strip and
+starved its cells (5.26% at x 350 um). Via stacks from M8 straight onto the
+M5 pins were not built by pdngen, whose only wide M5-M6 via needs a
+0.288 um M6 landing. The second M6 pair would take more of the spine's
+full M6 and was not taken without its own global route. None of these
+figures comes from ``signoff``; they come from the same analysis on the
+fourth pass's placement.
+
+ECO routing
+-----------
+
+In the fourth pass the ECO stage reported no wires destroyed, because the
+incremental global router had already removed the wires of every net that
+the repairs touched (2,382 nets) before the stage's own destroy step. The
+detailed router on the unchanged routed database keeps its wires (first
+pass at 20% with 2 violations, 9.4 GB), but on the ECO's database it worked
+over untouched routed neighbours too (183 marker warnings on them), grew
+past 13.9 GB and was stopped; the fourth pass's own ECO had reached
+807,444 violations at 20%. Slew, setup and hold are therefore repaired in
+the global route stage, on the global routes, before the one detailed
+route. On the fourth pass's routed database the ECO's repairs had taken
+setup from -264.2 to -108.9 ps and hold from -46.6 ps to met, with 322 slew
+buffers and 596 hold buffers.
