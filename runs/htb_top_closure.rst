@@ -240,3 +240,37 @@ the global route stage, on the global routes, before the one detailed
 route. On the fourth pass's routed database the ECO's repairs had taken
 setup from -264.2 to -108.9 ps and hold from -46.6 ps to met, with 322 slew
 buffers and 596 hold buffers.
+
+Two more attempts on the ECO's database, each stopped in the router's
+first pass, made no difference to that:
+
+.. list-table:: Detailed route of the ECO's database, first pass, 4 threads
+   :header-rows: 1
+
+   * - attempt
+     - wires destroyed
+     - violations at 20%
+     - peak memory
+   * - as the stage left it (fourth pass)
+     - none
+     - 807,444
+     - 14.3 GB
+   * - also every routed net over a new or changed cell
+     - 6,068
+     - 550,471
+     - 10.3 GB
+   * - also every routed net within 72 nm of an unrouted net's pin
+     - 30,671
+     - 135,724 (306,379 at 30%)
+     - 9.4 GB
+   * - unchanged routed database after the ECO's global route
+     - none
+     - 2
+     - 11.2 GB
+
+The guides of the ECO's full global route are the routed database's own
+(881,486), so they are not the cause. In its first three passes the router
+keeps every net that has wires and routes the others around them, and an
+ECO of about 1,000 cells among routed wiring left it no room; about half of
+the unrouted pins belonged to the rebuffered ``scan_en`` tree. Whether its
+later passes, which may rip up held nets, would converge was not run.
