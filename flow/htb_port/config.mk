@@ -37,8 +37,8 @@ export MAX_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY = 0.62
-# extraction read a BUFx5 with 61 loads at 324 ps, over the 320 ps limit that the flow's estimate met, so
-# repair aims 10% below the limit
-export SLEW_MARGIN = 10
+# extraction read a BUFx5 with 61 loads at 324 ps, and after a margin of 10% a BUFx10 with 52 loads at
+# 340 ps, over the 320 ps limit that the flow's estimate met, so repair aims 20% below the limit
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PORT_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PORT_FLOW)/detail_place.tcl
