@@ -60,7 +60,7 @@ RTL freeze is declared. An RTL change needs a reason from a report, a review or 
 
 `make signoff` builds every level from a clean checkout to GDS, runs both whole `signoff` runs and the own checks. Its stages have each run on their own, but it has not yet been run end to end in one go.
 
-Three mutants of the top draw survive: the saturation of the 16-bit ECC single-error counter (filling it by raw writes would take 0.8 to 1.8 million cycles, beyond the bench's time limit), a bit of `init_low_seen` in the reset tree (visible only if one partition's initialization pass ended apart from the others, which a shared reset prevents), and the "sure" rank of a response proposal in the allocation (it only delays a non-head response, whose order the interface leaves free). Each is a weakness of the bench, not a removed test.
+Two mutants of the top draw survive. One is the saturation of the 16-bit ECC single-error counter: the interface can raise it only by one raw write per corrected error, and a directed run that reaches saturation took 2.2 million cycles (245 s on the mutated model, against 24 s allowed a mutant run), so it is not in the bench. The other, a bit of `init_low_seen` in the reset tree, is equivalent in this design, because every partition takes the same reset register and runs an initialization pass that reads no input, so all eight `init_done` bits are equal in every cycle. Each is a weakness of the bench, not a removed test. The third survivor of earlier draws, the "sure" rank of a response proposal, is caught by the crossbar run, which checks that a port's next awaited slot reaches the host in the cycle after its oldest one.
 
 The bench once gave different results in two Verilator builds of identical sources. Two builds at -O1 and -O0 reproduced it in the stress run, and four causes were removed from the bench (the models' seeds set at start-up, a random generator shared between clock jitter and tests, tests acting on the edge at which the models update, and reset edges on clock edges). All twelve runs now give identical logs in both builds.
 
@@ -75,11 +75,14 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FL
     make port-place port-check port-timing port-early
     make port-cts port-route port-final port-views
     make top-place top-timing top-htree top-grt top-route top-eco top-final top-gds
-    make own-checks      # scan shift, flat timing, design targets, four-state run
-    make signoff         # every level to GDS, both whole signoff runs and the own checks, outside CI
+    make own-checks      # scan shift, flat timing in func and shift, partition budgets, tap report on
+                         # extracted parasitics, design targets, four-state run
+    make handoff         # views of both levels for integration, with a manifest, into build/handoff
+    make signoff         # every level to GDS, both whole signoff runs, the own checks and the views,
+                         # outside CI
     make model           # the two Murphi models, outside CI
 
-`make test` is what CI runs. `make signoff` takes hours. It builds the partition to GDS and writes its views, runs `signoff` on the partition, builds the top to GDS and runs `signoff` on it, and then runs the own checks. The reports are in `build/signoff/htb_port` and `build/signoff/htb_top`. A failed stage skips only the steps that need its level, so a top that fails to route still leaves the partition's verdict, and the target fails if any step failed. New stages go into `SIGNOFF_PORT_STAGES` or `SIGNOFF_TOP_STAGES` in the Makefile.
+`make test` is what CI runs. `make signoff` takes hours. It builds the partition to GDS and writes its views, runs `signoff` on the partition, builds the top to GDS and runs `signoff` on it, and then runs the own checks and `make handoff`. Both runs write their figures to `runs/signoff.csv` (`--record`). The reports are in `build/signoff/htb_port` and `build/signoff/htb_top`. A failed stage skips only the steps that need its level, so a top that fails to route still leaves the partition's verdict, and the target fails if any step failed. New stages go into `SIGNOFF_PORT_STAGES` or `SIGNOFF_TOP_STAGES` in the Makefile.
 
 A stage reruns when the content of a committed file that it reads changes, not its date. Each stage keeps checksums of its RTL, hook scripts, `config.mk` files and SDCs in a stamp under `build/htb_port/stamps` or `build/htb_top/stamps`, which is rewritten only when a checksum changes, so a touched file, or a fresh checkout over an existing build, starts nothing. The top's stamps also cover the partition views, so views written again by `make port-views` rerun the top from its synthesis only when their content has changed. Databases still follow each other by date. Note that the stamps are written whenever make reads the makefiles, `make -n` included. A stage whose file went back to its earlier content still reruns once.
 
