@@ -135,9 +135,17 @@ software reads the counters it needs more often than that.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The chip is
-integrated from the ``htb_top`` views, and the ``htb_port`` views are
-delivered for reference.
+``make handoff`` writes every view of both levels into ``build/handoff``
+from the final databases and the parasitics that ``signoff`` extracted,
+and ``make signoff`` runs it after the whole runs, so a clean checkout
+builds them all. The chip is integrated from the ``htb_top`` views, and the
+``htb_port`` views are delivered for reference. The Liberty models are
+written one corner a session, from constraints without a driving cell and
+at nominal delay, so the integrator derates them as cells. The SDC files
+are written by the timing tool with every port budget and case analysis
+resolved to numbers. ``manifest.txt`` lists each file with its size, its
+SHA-256 and the commit it was built from, and the target fails when a view
+is missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +167,8 @@ delivered for reference.
      - synthesized and final
    * - SPEF
      - ``htb_top``, ``htb_port``
-     - extracted from the final layout
+     - SS, TT and FF, as ``signoff`` extracts them (one set of RC rules
+       serves every corner, so the three files are equal)
    * - SDC
      - ``htb_top``, ``htb_port``
      - ``func`` and ``shift``
