@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] htree_hold.tcl]
 # The detailed router in use routes every net again in its first pass, even on a routed database with
 # only the repaired nets unrouted, so slew, setup and hold are repaired here on the global routes and
 # the design is routed in detail once.
-pin_access
+# The held nets' detailed route has already written every pin's access points, and a second pin_access
+# in the same session stopped with a segmentation fault in updateDbAccessPoints.
 spine_taps_off 1
 global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
 spine_taps_off 0
