@@ -274,3 +274,62 @@ keeps every net that has wires and routes the others around them, and an
 ECO of about 1,000 cells among routed wiring left it no room; about half of
 the unrouted pins belonged to the rebuffered ``scan_en`` tree. Whether its
 later passes, which may rip up held nets, would converge was not run.
+
+Fifth pass
+----------
+
+The partition was built again from its synthesis at 4396632 (side
+105.84 um, fanout limit of 10 for its tree) and its views written, and the
+top from its synthesis with every change above (partition at 4396632, top
+flow of 7738474). The partition's whole ``signoff`` run ends SIGNOFF FAIL
+with 28 checks passing. Its one failure is electrical: one BUFx10 net of
+52 loads (``place7596``) at 0.340 ns at SS against 0.32, which the flow's
+repair had met on estimates with its 10% margin. The margin is now 20%.
+
+.. list-table:: Partition, signoff figures
+   :header-rows: 1
+
+   * - figure
+     - fourth pass (106.11 um)
+     - fifth pass (105.84 um)
+   * - clock skew over the registers
+     - 69.5 ps
+     - 56.8 ps
+   * - port skew (limit 58.8 ps)
+     - 47.5 ps
+     - 30.2 ps
+   * - clock latency at SS
+     - 238.4 ps
+     - 238.0 ps
+   * - setup / hold slack
+     - +0.023 / +0.008 ns
+     - +0.047 / +0.008 ns
+   * - die area (limit 11,203 um2)
+     - 11,259 um2
+     - 11,202 um2
+   * - starting utilization (54%)
+     - 53.6%
+     - 53.9%
+   * - IR drop (its share 1.0%)
+     - 0.75%
+     - 0.81%
+
+At the top the clock stage's tap report on estimates read a tap spread
+of 2.9 ps at SS and 11.8 ps at FF, insertion 363.7 to 535.9 ps at SS, and
+skew over both levels of 172.3 ps at SS. The spine's trees were balanced
+with the signal-wire estimate and reported with the H-tree's, which puts
+the spine registers early in the report; no delay cells were needed. The
+held nets' route left 34 violations (28 M6 shorts), because the grid's
+M6 pairs, centred on the partitions' supply pins, covered every
+partition's clock pin; the straps are now cut around the clock pins after
+detailed routing (``clock_pins.tcl``), and the cut belongs in the grid
+stage before the held route. The second ``pin_access`` of the global route
+stage then stopped with a segmentation fault after the held nets'
+detailed route and was removed.
+
+Global route ended at 1,524 tracks of overflow (M2 432, M3 8, M4 426,
+M5 4, M6 518, M7 136) against 1,542 in the fourth pass. M7 fell from 773
+and M6 rose from 224, and 956 of the tracks lie in the spine at x 440 to
+480 um, most of them horizontal at x 459 to 463 um, just west of the new
+east channel, which had not been placed on its own before. Before its
+repairs the stage read setup -216.9 ps and hold -63.4 ps.
