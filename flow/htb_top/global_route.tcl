@@ -28,26 +28,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
-
 # only the new and resized cells move
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
+proc legalize_changed {before} {
+  set unchanged {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
   }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
+
+# Each repair runs on the global routes before the incremental route opens, as the flow's own stage
+# does. With the incremental route open during repair_design, every estimate rerouted the nets that it
+# had touched, and the fifth pass's repair had not finished its first of 62,985 nets in 38 minutes.
+repair_design
+global_route -start_incremental
+legalize_changed $before
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+global_route -start_incremental
+legalize_changed $before
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
