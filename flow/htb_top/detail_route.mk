@@ -2,7 +2,9 @@
 # Detailed routing is capped so that a pass ends. The first pass's route, from 4,935 tracks of global
 # overflow, took 104 minutes for six iterations at 8 threads and left 9,731 violations, falling by less
 # than a tenth an iteration at the end (runs/htb_top_route.rst).
-export DETAILED_ROUTE_END_ITERATION = 12
+# The fourth pass took 6,787 s for thirteen iterations at 11 threads, falling from 2,394 violations after
+# the fifth to 831; the fifth pass stops after the ninth to end within its session.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl
 
