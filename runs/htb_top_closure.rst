@@ -333,3 +333,15 @@ and M6 rose from 224, and 956 of the tracks lie in the spine at x 440 to
 480 um, most of them horizontal at x 459 to 463 um, just west of the new
 east channel, which had not been placed on its own before. Before its
 repairs the stage read setup -216.9 ps and hold -63.4 ps.
+
+The global route stage was to repair slew, setup and hold on the global
+routes, so that the design would be routed in detail once (see ECO
+routing). On this pass it could not: every repeater that ``repair_design``
+adds on global-route parasitics is routed at once by the global router's
+maze stage (``updateDirtyRoutes`` under ``ensureWireParasitic``, read from
+the running process's stack), and on this overflow the repair had not
+finished its first of 62,985 nets after 38 minutes, with the incremental
+route opened before the repair or after it. The stage routes only again,
+and the repairs of the pass are those of the clock stage on placement
+estimates. Detailed routing stops after its ninth iteration for this
+pass to end within its session.
