@@ -345,3 +345,39 @@ route opened before the repair or after it. The stage routes only again,
 and the repairs of the pass are those of the clock stage on placement
 estimates. Detailed routing stops after its ninth iteration for this
 pass to end within its session.
+
+The spine's east-end overflow comes from how the channel was made. Its
+blockage, set after global placement, made detailed placement push every
+cell that global placement had put in the channel into the rows just west
+of it, which then held 70 to 101% of their area against about 50% after
+global placement, and the clock stage's lockup latches and clones added to
+them. Cutting the channel's rows before global placement, so that the
+placer spreads the cells around it, was tried on the fifth pass's
+floorplan:
+
+.. list-table:: East end of the spine, router-only global route after placement
+   :header-rows: 1
+
+   * - placement
+     - overflow (M2/M3/M4/M5/M6/M7)
+     - spine x 400 to 466 um
+     - east corners S / N
+     - placed WNS (ps)
+   * - channel blocked after global placement (fifth pass's own)
+     - 138 (45/8/51/4/26/4)
+     - 32
+     - 31 / 3
+     - met
+   * - no channel
+     - router stopped (GRT-0228), 18,951 at iteration 5
+     - 750 at iteration 5
+     - not reached
+     - -119.0
+   * - channel rows cut before global placement
+     - 62 (11/6/23/1/18/3)
+     - 0
+     - 5 / 0
+     - -39.1 (one scheduler endpoint mid-die)
+
+The cut rows go into the next pass, with the grid's cut around the clock
+pins moved to the grid stage.
