@@ -166,7 +166,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb \
 	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $@
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(TOP_STAMPS)/5_2_route,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_HOOKS)/routed.tcl $(TOP_HOOKS)/clock_pins.tcl)
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(TOP_STAMPS)/5_2_route,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_HOOKS)/routed.tcl $(TOP_HOOKS)/clock_pins.tcl $(TOP_HOOKS)/detail_held.tcl)
 	$(TOP_ORFS) do-5_2_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb

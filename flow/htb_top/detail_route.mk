@@ -6,6 +6,7 @@
 # the fifth to 831; the fifth pass stops after the ninth to end within its session.
 export DETAILED_ROUTE_END_ITERATION = 8
 
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_held.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl
 
 # The kit has no antenna rules and no diode cell, so the antenna repair after detailed routing finds
