@@ -19,14 +19,15 @@ Figures come from the runs named beside them. The partition's come from its whol
 | mutants caught, all modules (top draw) | 26 of 30 | 27 of 30, 19 of 20 control | top signoff run, 360ce47 |
 | mutants caught, partition draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff htb_port, b17270e |
 | coverage, lines and branches | 90% | 99.8%, 99.3% (partition); 99.3%, 98.7% (top) | signoff, b17270e and 2432cc3; in CI |
-| partition setup slack, SS with OCV, routed | 0 or more | +0.023 ns | signoff htb_port, b17270e |
-| partition hold slack, FF, routed | 0 or more | +0.008 ns | signoff htb_port, b17270e |
-| partition whole signoff run | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 on rebuilds on new machines, with the same figures | signoff htb_port, b17270e and bd81dd8; rebuilds at 039ecac and 3324f3e |
-| partition clock slew at typical | 60 ps | 45 ps | signoff htb_port, b17270e |
-| partition static IR drop | 1.0% (its share) | 0.75% | signoff htb_port, b17270e |
+| partition setup slack, SS with OCV, routed | 0 or more | +0.043 ns | signoff htb_port on the rebuild at b3e9a95 (side 105.84 um) |
+| partition hold slack, FF, routed | 0 or more | +0.008 ns | same run |
+| partition whole signoff run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the rebuild at b3e9a95; the fifth pass's partition at 4396632 failed electrical on one net (340 ps against 320), which the slew margin of b3e9a95 repairs | signoff htb_port, b3e9a95 (built in a clean tree at 4 threads) and 4396632 |
+| partition clock slew at typical | 60 ps | 34 ps | same run |
+| partition clock skew, port skew | 60 ps below the tap (plan), 58.8 ps | 57.8 ps, 28.7 ps | same run |
+| partition static IR drop | 1.0% (its share) | 0.81% | same run |
 | partition hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 7.16%, 9.6% | `make design-targets-port`, b17270e |
 | partition DRC | clean | 0 | signoff htb_port, b17270e |
-| partition starting utilization | 54% | 53.6% (open) | `make design-targets-port`, b17270e |
+| partition starting utilization, die area | 54%, at most 11,203 um2 | 53.9%, 11,202 um2 | `make design-targets-port` on the fifth pass's partition, 4396632; signoff, b3e9a95 |
 | top whole signoff run | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass, every failure pending (open) | top signoff run on the fourth pass's layout, repeated at 4cd936a after the pending list and record were brought up to date |
 | top setup slack, SS with OCV, routed | 0 or more | -0.264 ns, 773 endpoints (open, no repair after routing) | top signoff run, 3324f3e |
 | top hold slack, FF, routed | 0 or more | -0.049 ns, 2,998 endpoints (open) | top signoff run, 3324f3e |
@@ -40,7 +41,7 @@ Figures come from the runs named beside them. The partition's come from its whol
 | skew over both levels, flat, extracted | 100 ps | 237.8 ps SS, 182.5 ps FF (open) | same run |
 | flat setup and hold, both levels, extracted | 0 or more | setup -297.9 ps SS; hold -86.3 ps SS, -58.9 ps FF (open) | same run |
 | top hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 2.68%, 9.0% | `make design-targets-top`, 95ba90c on the 3324f3e layout |
-| channels between partitions | 12 um at most | 10.098 um | same run |
+| channels between partitions | 12 um at most | 10.098 um (10.368 um in the fifth pass's floorplan) | same run |
 | top scan shift, routed netlists | every chain | 42 chains hold all 45,730 scan flops | `make scan-shift-top`, 95ba90c on the 3324f3e layout |
 | no control output unknown after reset | none | 99 signals known in 779 samples | `make four-state`, synthesized netlists |
 | partition cells, synthesized | 22,500 (estimate) | 27,253 | signoff htb_port, b17270e |
@@ -50,11 +51,11 @@ Figures come from the runs named beside them. The partition's come from its whol
 
 Closed: the partition is signed off. Its whole `signoff` run on the routed database of b17270e ends SIGNOFF PASS with 27 checks, and the same run at bd81dd8 gave the same figures. The partition was then rebuilt from a clean checkout of 039ecac on a new machine (`make port-final port-views`, 38 minutes at 12 threads), and its whole run again ends SIGNOFF PASS (28 checks, the record check among them) with every recorded figure unchanged. The bench, coverage and mutant targets are met at both levels, and coverage runs in CI.
 
-Open at the partition: it starts at 53.6% utilization against 54%, because its side stayed at 106.11 um to keep the top's floorplan; this stands in `signoff/pending` until the next floorplan takes the side of 105.84 um that `make port-side` gives.
+The partition now takes the side of 105.84 um that 54% starting utilization gives (53.9%, 11,202 um2 against the specification's 11,203), and its clock tree builder runs with a fanout limit of 10, which took its register skew from 69.5 to 57.8 ps. Built so at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks. The fifth top pass was built on the partition of 4396632, which differs only in its slew margin and whose run failed electrical on one net.
 
 Open at the top: the top is not signed off. The first routed top (360ce47) was the first complete, dirty pass, with GDS and a whole `signoff` run. The fourth pass (3324f3e), the first to take every change of the flow from synthesis, reached 1,542 tracks of global overflow and 831 detailed-route violations, and its whole `signoff` run ends SIGNOFF FAIL with 18 checks passing; repeated on the same layout after the pending list and `runs/signoff.csv` were brought up to date, it ends SIGNOFF OPEN with 23 checks passing. Its slack, clocks, electrical, routing, drc, lvs and ir checks stand in `signoff/pending` with their figures and causes, as do the own checks that miss on it (flat timing's setup, hold, insertion and skew; the top's hold buffer share now passes at 2.68%). The ECO stage has not yet run end to end: in the fourth pass its repairs met hold and took setup to -109 ps, but its detailed route started over every net and was stopped, so the final stage ran on the routed database as it was. `scan_en_tree` reached routing unbuffered, since repair passed over the enable that the loaded SDC held by case analysis; the flow now frees it first. Router-only sessions found the causes of the global overflow (the spine trees held to M6 and M7 as clocks, and the response multiplexers placed mid-spine); the flow now turns the arcs through the spine taps off around each global route, and the multiplexers' placement is open. The second and third passes were lost with their machines before their ECO stages (runs/htb_top_route.rst). The IR grid trial that met 2% on estimates raised the overflow and is not in the flow.
 
-The die is 488.70 x 244.35 um: two rows of four partitions of 106.11 um side (54% starting utilization), 10.10 um channels within a row, a 24 um spine between the rows and 4 um strips at the die edge, as the plan derives.
+The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
 RTL freeze is declared. An RTL change needs a reason from a report, a review or a failing test. Two changes were made since, each asked for by an rtl check: the policer's pipeline registers no longer hold constant or repeated bits (b17270e, from the partition's check), and three unpacked register arrays of the top became packed arrays (bd81dd8, from the top's check, which paired the flops of Yosys's regrouped memories with the wrong RTL bits). The bench passes 16 of 16 runs and coverage passes at bd81dd8.
 
