@@ -610,20 +610,23 @@ whole number of rows, and a margin of 1.08 um on each side lies between the
 core and the partition edge. ``make port-side`` derives the side from the
 synthesis report::
 
-    core = sqrt((3,942.6 + 1,872.6) / 0.54) = 103.8 um
-         = 103.95 um in whole rows (385 rows of 0.27 um)
-    side = 103.95 + 2 x 1.08 = 106.11 um
+    core = sqrt((3,920.4 + 1,872.6) / 0.54) = 103.6 um
+         = 103.68 um in whole rows (384 rows of 0.27 um)
+    side = 103.68 + 2 x 1.08 = 105.84 um
 
-The utilization of that core is 53.8%. The tallest macro group is
+Here ``A_cells`` is that of the frozen netlist (27,253 cells, without the
+policer's constant and repeated register bits). The utilization of that
+core is 53.9%. The tallest macro group is
 33.6 + 2 x 28.0 = 89.6 um, which fits inside it.
 
 Die outline
 ~~~~~~~~~~~
 
 The die is a 2:1 landscape rectangle. Two rows of four partitions lie on
-either side of a horizontal spine of 24 um, with 10 um channels between the
-partitions of a row and 4 um between each row and the die edge for the
-buffers of the host ports. With the side *s* of 106.11 um::
+either side of a horizontal spine of at least 24 um, with 10 um channels
+between the partitions of a row and 4 um between each row and the die edge
+for the buffers of the host ports. The outline was declared at RTL freeze
+from the side *s* of 106.11 um that the netlist of that time gave::
 
     height = 4 + s + 24 + s + 4     = 2s + 32     = 244.22 um
     width  = 2 x height             = 4s + 64     = 488.44 um
@@ -638,7 +641,9 @@ takes 23.6 um for the engine registers, response buffers and order FIFOs
 next to the engine pins, and the west end takes 10.4 um for the AHB slave,
 the bridge and the reset synchronizers next to their pins. These figures
 are those printed by the top floorplan (``top-floorplan``) on the
-partition abstract of 106.11 um.
+partition abstract of 106.11 um. The outline stays as declared for the
+partition of 105.84 um, whose rows leave a spine of 24.57 um and channels
+of 10.37 um, with the east end from x 464.83 um.
 
 The channel limit of 12 um applies between neighbouring partitions of a
 row. The spine holds top logic and is not a channel.
@@ -686,7 +691,8 @@ Placement
      - 358.992, 4.050
      - MX
 
-The corners are those of the top floorplan on the 106.11 um partition,
+The corners are those of the top floorplan on the 106.11 um partition
+(the north row stands at y 134.460 um on the 105.84 um partition),
 snapped to the placement grid by the floorplan script. The south row is
 mirrored about the x axis so that its host pins face south. The spine runs
 from y = 110.16 to 134.19 um between the west end (x below 10.37 um) and the
