@@ -310,3 +310,22 @@ before its databases were lost. A third pass, with the top's M5 straps kept
 off the partitions, left 1,827 tracks and 1,687 violations, nearly all M5
 spacing at the pin windows over the partitions, and was ended by the
 machine's stop before its ECO stage (runs/htb_top_route.rst).
+
+Closure
+-------
+
+The fourth pass's databases were read again class by class, and each
+change was tried on copies of its stage databases before the fifth pass
+(runs/htb_top_closure.rst). The tap report on extraction showed the root
+net of the H-tree routed at more than twice its length, which the clock
+stage now prevents by routing and holding the trunk and H-tree before
+any other net. The partition went to its 105.84 um side and a tree with a
+fanout limit, and signs off again. The grid's M6 and M8 pairs now sit on
+the partitions' supply pins, which took the drop from 4.96 and 7.60% to
+3.65 and 3.61% on the fourth pass's placement. Regions for the response
+multiplexers and order FIFOs were placed four ways and left out. The ECO's
+detailed route did not finish in any of three attempts, and repair on
+global-route parasitics stalled, so the fifth pass goes to sign-off with
+the clock stage's repairs alone. Its global route ended at 1,524 tracks,
+most of them beside the new east channel, whose rows are cut before
+global placement for the next pass (62 tracks in a router-only trial).
