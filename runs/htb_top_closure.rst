@@ -381,3 +381,27 @@ floorplan:
 
 The cut rows go into the next pass, with the grid's cut around the clock
 pins moved to the grid stage.
+
+The next pass's floorplan (channel rows cut before global placement, the
+grid's M6 cut around the clock pins in the grid stage) was taken through
+placement, the clock stage and global route at 4 threads beside the fifth
+pass's detailed route, on the same partition views:
+
+.. list-table:: Global route, fifth pass and the next pass's trial
+   :header-rows: 1
+
+   * - figure
+     - fifth pass
+     - trial
+   * - held nets' route
+     - 34 violations (28 M6 shorts at the clock pins)
+     - 0 violations
+   * - tap spread on estimates, SS / FF
+     - 2.9 / 11.8 ps
+     - 2.0 / 11.4 ps
+   * - overflow (M2/M3/M4/M5/M6/M7)
+     - 1,524 (432/8/426/4/518/136)
+     - 571 (12/6/55/2/260/236)
+   * - setup / hold on global-route parasitics
+     - -216.9 / -63.4 ps
+     - -102.8 / -43.6 ps
