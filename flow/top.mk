@@ -103,7 +103,7 @@ $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_RESULTS)/2_2_floorplan_macro.odb
 	$(TOP_ORFS) do-2_3_floorplan_tapcell
 
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb \
-  $(call content_stamp,$(TOP_STAMPS)/2_4_floorplan_pdn,$(TOP_HOOKS)/pdn.tcl $(TOP_HOOKS)/pdn_release.tcl)
+  $(call content_stamp,$(TOP_STAMPS)/2_4_floorplan_pdn,$(TOP_HOOKS)/pdn.tcl $(TOP_HOOKS)/pdn_release.tcl $(TOP_HOOKS)/clock_pins.tcl)
 	$(TOP_ORFS) do-2_4_floorplan_pdn
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
@@ -166,7 +166,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb \
 	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $@
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(TOP_STAMPS)/5_2_route,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_HOOKS)/routed.tcl $(TOP_HOOKS)/clock_pins.tcl)
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(TOP_STAMPS)/5_2_route,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_HOOKS)/routed.tcl)
 	$(TOP_ORFS) do-5_2_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb

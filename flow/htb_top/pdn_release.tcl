@@ -19,3 +19,6 @@ foreach obstruction [$block getObstructions] {
 if {$released != 8} {
   error "pdn: $released partition M5 obstructions released, expected 8"
 }
+
+# the grid's M6 over the partitions' clock pins
+source [file join [file dirname [info script]] clock_pins.tcl]

@@ -134,5 +134,34 @@ puts [format "regions: allocation, %d named and %d more cells, %.0f of %.0f um2 
 puts [format "regions: allocation x %.3f to %.3f, y %.3f to %.3f" [expr {$allocation_west / double($dbu)}] \
   [expr {$allocation_east / double($dbu)}] [expr {$allocation_low / double($dbu)}] [expr {$allocation_high / double($dbu)}]]
 
-puts [format "regions: east channel x %.3f to %.3f, blocked after global placement" [expr {$partition_east / double($dbu)}] \
-  [expr {$allocation_west / double($dbu)}]]
+# east channel
+# The channel's rows are cut before global placement. A blockage set after it made detailed placement
+# push the cells placed in the channel into the rows just west of it and fill them.
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $allocation_low || [$box yMax] > $allocation_high || [$box xMin] >= $partition_east
+      || [$box xMax] <= $allocation_west} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set pitch [$row getSpacing]
+  set row_x [$box xMin]
+  set row_end [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($partition_east - $row_x) / $pitch}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_spine $site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
+  }
+  set east_x [expr {$row_x + (($allocation_west - $row_x + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {($row_end - $east_x) / $pitch}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_strip $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+  }
+  incr cut
+}
+puts [format "regions: east channel x %.3f to %.3f, %d rows cut" [expr {$partition_east / double($dbu)}] \
+  [expr {$allocation_west / double($dbu)}] $cut]

@@ -16,6 +16,3 @@ foreach net [$block getNets] {
   [odb::dbWire_getWire $block [$property getValue]] attach $net
   odb::dbProperty_destroy $property
 }
-
-# the grid's M6 over the partitions' clock pins
-source [file join [file dirname [info script]] clock_pins.tcl]

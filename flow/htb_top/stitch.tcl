@@ -1,29 +1,4 @@
 set block [ord::get_db_block]
-
-# east channel
-# Global placement counts a blockage beside a region as fixed area inside it, so the channel between the
-# partitions' east edges and the allocation is blocked only now, before detailed placement. Beside the
-# partitions the channel starts after the end caps of the rows that the halo cut.
-set fence [lindex [[$block findRegion allocation] getBoundaries] 0]
-set partition_east [[[$block findInst u_port3] getBBox] xMax]
-set halo [expr {round(1.08 * [$block getDefUnits])}]
-set spine_low [expr {[[[$block findInst u_port7] getBBox] yMax] + $halo}]
-set spine_high [expr {[[[$block findInst u_port3] getBBox] yMin] - $halo}]
-set caps_east $partition_east
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match PHY_EDGE_* [$inst getName]]} {
-    if {[$box xMin] >= $partition_east && [$box xMax] <= [$fence xMin]} {
-      set caps_east [expr {max($caps_east, [$box xMax])}]
-    }
-  }
-}
-odb::dbBlockage_create $block $caps_east [$fence yMin] [$fence xMin] $spine_low
-odb::dbBlockage_create $block $partition_east $spine_low [$fence xMin] $spine_high
-odb::dbBlockage_create $block $caps_east $spine_high [$fence xMin] [$fence yMax]
-puts [format "stitch: east channel blocked from x %.3f (%.3f beside the partitions) to %.3f" \
-  [expr {$partition_east / 1000.0}] [expr {$caps_east / 1000.0}] [expr {[$fence xMin] / 1000.0}]]
-
 set longest 1000
 
 # the partitions' chains pass through the RTL; the top's own chains start after them
