@@ -4,7 +4,7 @@ Albacete-HTB is the host front end of a search coprocessor in ASAP7 at 850 MHz. 
 
 ![The htb_port partition as placed: register-file macros orange, scan flops blue, other cells grey, M5 supply straps purple, host pins on the north edge and spine pins on the south edge red](runs/htb_port_placed.png)
 
-![The routed top of the fourth pass at 3324f3e: eight partitions orange in two rows, the spine between them and the channels and east strip with their flops blue, M5 supply straps purple](runs/htb_top_layout.png)
+![The routed top of the fifth pass (top flow of 523f497): eight partitions orange in two rows, the spine between them and the channels and east strip with their flops blue; the dense column at the spine's east end is the rows filled beside the east channel's blockage](runs/htb_top_layout.png)
 
 ## Targets and results
 
