@@ -405,3 +405,47 @@ pass's detailed route, on the same partition views:
    * - setup / hold on global-route parasitics
      - -216.9 / -63.4 ps
      - -102.8 / -43.6 ps
+
+Detailed routing of the fifth pass stopped after its ninth iteration with
+4,226 violations (63,647 after the first), most of them shorts and
+end-of-line keep-outs on M2 to M4 in the rows beside the east channel.
+The tap report on its extracted parasitics (``make taps-extracted``)::
+
+    tap arrival spread: 33.6 ps (limit 20)                  slow corner
+    insertion from the clk pin: 471.3 to 756.0 ps (limit 600)
+    skew over both levels: 284.7 ps (limit 100)
+    hclk registers from the hclk pin: 100.8 to 107.5 ps, 122 registers
+
+    tap arrival spread: 12.4 ps (limit 20)                  fast corner
+    insertion from the clk pin: 314.7 to 514.8 ps (limit 600)
+    skew over both levels: 200.1 ps (limit 100)
+
+.. list-table:: Tap arrivals at SS on extraction (ps)
+   :header-rows: 1
+
+   * - tap
+     - fourth pass
+     - fifth pass
+   * - partition taps, west four
+     - 412.6 to 420
+     - 332.1 to 335.1
+   * - partition taps, east four
+     - 460 to 474.0
+     - 344.1 to 346.7
+   * - spine taps
+     - 433.1 to 471.0
+     - 357.2 to 365.7
+   * - partition registers (with the view's tree)
+     - 606.8 to 756
+     - 528.1 to 620.0
+   * - spine registers
+     - 657.6 to 850.7
+     - 471.3 to 756.0
+
+The held trunk and H-tree took the partition taps 80 to 128 ps earlier and
+the east-west difference from about 55 to 12 ps. They still arrive about
+70 ps after the calibrated estimate (262 ps), which the calibration on the
+fourth pass's held-route trial did not foresee; the spine taps, whose legs
+cross the spine, are 20 ps later than the partitions'. The insertion and
+skew are now set by the spine's own trees, routed as signals through the
+congested spine, which reach their registers 112 to 392 ps after the taps.
