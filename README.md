@@ -8,7 +8,7 @@ Albacete-HTB is the host front end of a search coprocessor in ASAP7 at 850 MHz. 
 
 ## Targets and results
 
-Figures come from the runs named beside them. The partition's come from its whole `signoff` run on the routed database at commit b17270e, recorded in `runs/signoff.csv`, and repeated at bd81dd8 with the same figures. The top's come from its fourth pass, built from synthesis at 3324f3e and routed, with its final stage and GDS on the routed database without the ECO, and its whole `signoff` run on that layout, recorded in `runs/signoff.csv` (runs/htb_top_route.rst, section Fourth pass). The own checks ran on the fourth pass's layout at 95ba90c, whose check scripts are those of 3324f3e (runs/own_checks.rst).
+Figures come from the runs named beside them. The partition's come from its whole `signoff` run on its rebuild at b3e9a95 (side 105.84 um), made in a clean tree at 4 threads and not recorded in `runs/signoff.csv`, except where another run is named. The top's come from its fifth pass: built from synthesis with the top flow of 523f497 on the partition of 4396632, routed to nine detailed-route iterations without the ECO (`TOP_ECO=0`), with its final stage, GDS and whole `signoff` run recorded in `runs/signoff.csv` (runs/htb_top_closure.rst, section Fifth pass). Flat timing and the tap report on extraction ran on that layout at 8cf64c4; the other own checks (scan shift, shift-mode flat timing, budgets, design targets, four-state) last ran on the fourth pass's layout (runs/own_checks.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -28,18 +28,18 @@ Figures come from the runs named beside them. The partition's come from its whol
 | partition hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 7.16%, 9.6% | `make design-targets-port`, b17270e |
 | partition DRC | clean | 0 | signoff htb_port, b17270e |
 | partition starting utilization, die area | 54%, at most 11,203 um2 | 53.9%, 11,202 um2 | `make design-targets-port` on the fifth pass's partition, 4396632; signoff, b3e9a95 |
-| top whole signoff run | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass, every failure pending (open) | top signoff run on the fourth pass's layout, repeated at 4cd936a after the pending list and record were brought up to date |
-| top setup slack, SS with OCV, routed | 0 or more | -0.264 ns, 773 endpoints (open, no repair after routing) | top signoff run, 3324f3e |
-| top hold slack, FF, routed | 0 or more | -0.049 ns, 2,998 endpoints (open) | top signoff run, 3324f3e |
-| top detailed route | clean | 831 violations after thirteen iterations, 802 at the spine's east corners (open) | `make top-route`, 3324f3e |
-| top DRC, LVS | clean | 107 markers, 62 shorts (open) | top signoff run, 3324f3e |
-| top static IR drop | 2% | VDD 4.96%, VSS 7.60% (open) | top signoff run, 3324f3e |
-| top power at TT | none set | 489.8 mW | top signoff run, 3324f3e |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 68.6 ps, 396 ps on 81 order-FIFO row pins (open) | top signoff run, 3324f3e |
-| H-tree tap arrival spread | 20 ps | 3.6 ps SS, 10.5 ps FF (placement estimates) | `make top-htree`, 3324f3e |
-| clock insertion from the pin, flat, extracted | 600 ps | 863.8 ps SS, 629.2 ps FF (open) | `make flat-timing`, 95ba90c on the 3324f3e layout |
-| skew over both levels, flat, extracted | 100 ps | 237.8 ps SS, 182.5 ps FF (open) | same run |
-| flat setup and hold, both levels, extracted | 0 or more | setup -297.9 ps SS; hold -86.3 ps SS, -58.9 ps FF (open) | same run |
+| top whole signoff run | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; levels fails on the partition run of 4396632, every other failure pending (open) | fifth pass's top signoff run (top flow of 523f497, partition of 4396632, no ECO), recorded at 8cf64c4 |
+| top setup slack, SS with OCV, routed | 0 or more | -0.298 ns, 920 endpoints (open, no repair after the clock stage) | same run |
+| top hold slack, FF, routed | 0 or more | -0.063 ns, 9 endpoints (open) | same run |
+| top detailed route | clean | 4,226 violations after nine iterations, at the spine's east end beside the channel (open) | `make top-route`, 523f497 |
+| top DRC, LVS | clean | markers at the spine's east end, 50 shorts (open) | fifth pass's top signoff run (top flow of 523f497, partition of 4396632, no ECO), recorded at 8cf64c4 |
+| top static IR drop | 2% | VDD 4.13%, VSS 4.20% (open; 4.96% and 7.60% in the fourth pass) | same run |
+| top power at TT | none set | 492.9 mW | same run |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 126.4 ps, 167 ps on 18 order-FIFO pins (open) | same run |
+| H-tree tap arrival spread | 20 ps | 33.6 ps SS (open), 12.4 ps FF, extracted; 2.9 ps and 11.8 ps on estimates | `make taps-extracted` on the fifth pass's signoff layout, 8cf64c4 |
+| clock insertion from the pin, flat, extracted | 600 ps | 770.2 ps SS (open), 523.5 ps FF | `make flat-timing-slow flat-timing-fast`, 8cf64c4 on the fifth pass's layout |
+| skew over both levels, flat, extracted | 100 ps | 292.1 ps SS, 204.9 ps FF (open) | same run |
+| flat setup and hold, both levels, extracted | 0 or more | setup -368.8 ps SS; hold -113.3 ps SS, -72.1 ps FF (open) | same run |
 | top hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 2.68%, 9.0% | `make design-targets-top`, 95ba90c on the 3324f3e layout |
 | channels between partitions | 12 um at most | 10.098 um (10.368 um in the fifth pass's floorplan) | same run |
 | top scan shift, routed netlists | every chain | 42 chains hold all 45,730 scan flops | `make scan-shift-top`, 95ba90c on the 3324f3e layout |
@@ -49,11 +49,11 @@ Figures come from the runs named beside them. The partition's come from its whol
 | decision latency | 8 cycles | 5 cycles by design, asserted in the bench | bench |
 | in-order response latency | 8 cycles | 8 cycles at most, asserted in the bench | bench |
 
-Closed: the partition is signed off. Its whole `signoff` run on the routed database of b17270e ends SIGNOFF PASS with 27 checks, and the same run at bd81dd8 gave the same figures. The partition was then rebuilt from a clean checkout of 039ecac on a new machine (`make port-final port-views`, 38 minutes at 12 threads), and its whole run again ends SIGNOFF PASS (28 checks, the record check among them) with every recorded figure unchanged. The bench, coverage and mutant targets are met at both levels, and coverage runs in CI.
+Closed: the partition is signed off. Rebuilt at its new side of 105.84 um at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks; earlier runs at b17270e, bd81dd8, 039ecac and 3324f3e on the 106.11 um side also passed. The bench, coverage and mutant targets are met at both levels, and coverage runs in CI.
 
 The partition now takes the side of 105.84 um that 54% starting utilization gives (53.9%, 11,202 um2 against the specification's 11,203), and its clock tree builder runs with a fanout limit of 10, which took its register skew from 69.5 to 57.8 ps. Built so at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks. The fifth top pass was built on the partition of 4396632, which differs only in its slew margin and whose run failed electrical on one net.
 
-Open at the top: the top is not signed off. The first routed top (360ce47) was the first complete, dirty pass, with GDS and a whole `signoff` run. The fourth pass (3324f3e), the first to take every change of the flow from synthesis, reached 1,542 tracks of global overflow and 831 detailed-route violations, and its whole `signoff` run ends SIGNOFF FAIL with 18 checks passing; repeated on the same layout after the pending list and `runs/signoff.csv` were brought up to date, it ends SIGNOFF OPEN with 23 checks passing. Its slack, clocks, electrical, routing, drc, lvs and ir checks stand in `signoff/pending` with their figures and causes, as do the own checks that miss on it (flat timing's setup, hold, insertion and skew; the top's hold buffer share now passes at 2.68%). The ECO stage has not yet run end to end: in the fourth pass its repairs met hold and took setup to -109 ps, but its detailed route started over every net and was stopped, so the final stage ran on the routed database as it was. `scan_en_tree` reached routing unbuffered, since repair passed over the enable that the loaded SDC held by case analysis; the flow now frees it first. Router-only sessions found the causes of the global overflow (the spine trees held to M6 and M7 as clocks, and the response multiplexers placed mid-spine); the flow now turns the arcs through the spine taps off around each global route, and the multiplexers' placement is open. The second and third passes were lost with their machines before their ECO stages (runs/htb_top_route.rst). The IR grid trial that met 2% on estimates raised the overflow and is not in the flow.
+Open at the top: the top is not signed off. Its fifth pass (runs/htb_top_closure.rst) took the fourth pass's figures class by class. The trunk and H-tree are now routed alone and held before any other net, which brought the partition taps 80 to 128 ps earlier on extraction and the east-west difference from 55 to 12 ps; the tap spread is 33.6 ps at SS, and insertion (770.2 ps) and skew (292.1 ps) are now set by the spine's own trees, routed as signals through the congested spine. The grid's M6 and M8 pairs sit on the partitions' supply pins, which took the drop to 4.13% and 4.20%. Its global route left 1,524 tracks of overflow, most of them beside the new east channel, whose blockage filled the rows west of it; detailed routing was started with that overflow, to measure the clock and the grid on extraction, and ended at 4,226 violations. The channel's rows are now cut before global placement, which took the next floorplan through global route with 571 tracks. The ECO's detailed route has not finished in three attempts, and repair on global-route parasitics stalled in the global router, so slack, slew and hold stand as the clock stage left them. Every miss stands in `signoff/pending` with its figure and cause. `make signoff` has not been run end to end in one go.
 
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
