@@ -449,3 +449,45 @@ fourth pass's held-route trial did not foresee; the spine taps, whose legs
 cross the spine, are 20 ps later than the partitions'. The insertion and
 skew are now set by the spine's own trees, routed as signals through the
 congested spine, which reach their registers 112 to 392 ps after the taps.
+
+The final stage and GDS ran on the routed database without an ECO
+(``TOP_ECO=0``), and the whole ``signoff`` run on it (``-j 12``, 28
+minutes) ends SIGNOFF FAIL with 21 checks passing. ``levels`` fails
+because the partition's run of 4396632 failed electrical; every other
+failure is on the pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fourth pass
+     - fifth pass
+   * - slack
+     - setup -0.264 ns (773), hold -0.049 ns at FF (2,998)
+     - setup -0.298 ns (920), hold -0.063 ns at FF (9)
+   * - clocks
+     - port skew 68.6 ps, clock slew 396 ps on 81 pins
+     - port skew 126.4 ps, clock slew 167 ps on 18 pins
+   * - electrical
+     - 10,469 pins over slew (``scan_en_tree`` unbuffered)
+     - 1,454 pins over slew, 24 over capacitance
+   * - routing, drc, lvs
+     - 806 violations, 107 markers, 62 shorts
+     - 4,226 violations, markers beside the east channel, 50 shorts
+   * - ir
+     - VDD 4.96%, VSS 7.60%
+     - VDD 4.13%, VSS 4.20%
+   * - power at TT
+     - 489.8 mW
+     - 492.9 mW
+
+Flat timing on the same layout (``make flat-timing-slow
+flat-timing-fast``) reads setup -368.8 ps and hold -113.3 ps at SS, hold
+-72.1 ps at FF, insertion 770.2 ps at SS (523.5 ps at FF) and skew over
+both levels 292.1 ps at SS. The partitions' registers arrive at 547.5 to
+637.3 ps and the spine's at 478.1 to 770.2 ps.
+
+Not run on this pass: the ECO, scan shift, flat timing in shift mode, the
+partition budgets, the design targets and the four-state run. The
+partition rebuilt at b3e9a95 now stands in the build folder with its
+views, so the next top pass starts from it.
