@@ -633,7 +633,10 @@ source $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
 [$block findInst scan_en_buffer] setDoNotTouch 0
 estimate_parasitics -placement
-repair_design
+
+# Repaired without margin on these estimates, the fifth pass's routed top had 1,454 pins over the slew
+# limit, so the top keeps the partition's margin of 20%.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing_helper
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
