@@ -19,9 +19,31 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair stays with the clock stage and the ECO. On global-route parasitics every repeater that
-# repair_design adds is routed at once by the global router's maze stage (updateDirtyRoutes under
-# ensureWireParasitic), which on this overflow had not finished the first of 62,985 nets in 38 minutes.
+# Repair on the global routes, so that detailed routing sees the repeaters once. On the fifth pass's
+# 1,524 tracks of overflow the maze stage of the incremental router had not finished the first net in
+# 38 minutes; at the 571 tracks of the cut east channel it routes about a thousand nets a minute.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+global_route -start_incremental
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+spine_taps_off 1
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+spine_taps_off 0
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair_design"
+
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+global_route -start_incremental
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+spine_taps_off 1
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+spine_taps_off 0
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair_timing"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
