@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import pathlib
 import re
 import sys
@@ -66,6 +67,9 @@ def read_log(path):
     rows = re.findall(r"^budget: (\S+) (\S+) (input|output|none|\S+) (\S+)(?: (\S+))?$", text, re.M)
     if not rows or not means:
         sys.exit(f"partition_budgets: {path} has no budget or clock lines")
+    unclocked = [level for level, mean in means.items() if not math.isfinite(mean)]
+    if unclocked:
+        sys.exit(f"partition_budgets: {path} has registers without a clock arrival on {', '.join(unclocked)}")
     return means, rows
 
 
