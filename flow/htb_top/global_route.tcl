@@ -34,6 +34,11 @@ report_worst_slack -min -digits 1
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair_design"
 
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+
+# Hold buffers are placed on placement estimates. On global routes the first of them stopped the
+# session with a segmentation fault in updateDbAccessPoints, where the router updates the pin access
+# of each new cell before it is legalized; the hold paths are short, so the estimate serves.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 global_route -start_incremental
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
