@@ -491,3 +491,61 @@ Not run on this pass: the ECO, scan shift, flat timing in shift mode, the
 partition budgets, the design targets and the four-state run. The
 partition rebuilt at b3e9a95 now stands in the build folder with its
 views, so the next top pass starts from it.
+
+Spine clock trees on extraction
+-------------------------------
+
+The fifth pass's spine registers were timed on the clock stage's estimate
+(``4_cts.odb``) and on sign-off's extraction of the routed top (SS), net by
+net, at 3 threads. The tree did not change between the two: no cell was
+added below the taps after the clock stage, and no delay cell
+(``spine_delay_*``) stands in the netlist.
+
+.. list-table:: Spine registers against the partitions' register mean (574.1 ps), extraction at SS
+   :header-rows: 1
+
+   * - tap
+     - registers
+     - arrival (ps)
+     - mean (ps)
+     - within 40 ps
+   * - ``spine_free_0`` to ``3``
+     - 1,604
+     - 471 to 590
+     - 507 to 552
+     - 583
+   * - ``spine_tap_0``
+     - 1,030
+     - 574 to 625
+     - 593
+     - 852
+   * - ``spine_tap_1``
+     - 1,621
+     - 576 to 682
+     - 625
+     - 453
+   * - ``spine_tap_2``
+     - 1,083
+     - 610 to 756
+     - 655
+     - 5
+   * - ``spine_tap_3``
+     - 4,228
+     - 602 to 745
+     - 643
+     - 223
+
+Three causes were found. The padding loop of the clock stage compared
+register arrivals timed with the signal wire value on every net, the taps
+included, against a target taken from the H-tree's own wire value, so every
+column read about 187 ps late and none was padded. Gated registers pass
+through seven or eight cells (tap tree of three to five BUFx12f levels,
+the gate, a root buffer and on average 2.25 more buffers for a median of
+eight registers) against three or four for a free register, which puts
+them about 100 ps behind the free ones. The spine taps extract 23 ps later
+against the partition taps than the estimate gives, since their legs
+cross the congested spine. Below the taps the signal wire value is right
+on average (extracted 2.6 ps earlier, register-weighted), so a new wire
+value would only move the mean. The worst gates (order FIFO 3, up to
+756 ps) sit behind tap-tree nets of 100 to 255 um whose gate input slew
+reaches 375 ps on extraction.

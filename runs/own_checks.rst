@@ -326,6 +326,22 @@ same commit::
     targets: htb_port slvt 10.9% of cells (3483 of 31894) (limit at most 25%)
     targets: PASS htb_port
 
+Partition budgets
+-----------------
+
+``make partition-budgets`` reads the budget lines of the flat runs at SS
+in ``func`` and ``shift`` and writes one budget SDC per partition copy and
+the table ``runs/partition_budgets.rst``. It fails when a group has no
+path in a copy, when a port belongs to no group, when the partition's
+constraints are kinder than the tightest copy, and when a flat run has
+registers without a finite clock arrival. The last case was seen on the
+fourth pass's shift log, whose register means read ``-inf``; before the
+check was added the script took them as numbers and wrote infinite scan
+budgets. With the fifth pass's functional log and that shift log it now
+stops with::
+
+    partition_budgets: build/checks/flat_timing/shift_slow.log has registers without a clock arrival on top, u_port0, ...
+
 Not checked
 -----------
 
