@@ -35,12 +35,13 @@ puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitan
 
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 
-# Hold buffers are placed on placement estimates. On global routes the first of them stopped the
-# session with a segmentation fault in updateDbAccessPoints, where the router updates the pin access
-# of each new cell before it is legalized; the hold paths are short, so the estimate serves.
+# Hold buffers are placed on placement estimates, inside the incremental route so that the router
+# knows their nets. On global routes the first of them stopped the session in updateDbAccessPoints, and
+# placed before the incremental route opened, detailed placement stopped in addDirtyNet on their nets.
+# The hold paths are short, so the estimate serves.
+global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
-global_route -start_incremental
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 spine_taps_off 1
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
