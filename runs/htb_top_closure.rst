@@ -549,3 +549,107 @@ on average (extracted 2.6 ps earlier, register-weighted), so a new wire
 value would only move the mean. The worst gates (order FIFO 3, up to
 756 ps) sit behind tap-tree nets of 100 to 255 um whose gate input slew
 reaches 375 ps on extraction.
+
+A patch of the clock stage times each spine register with its tap's
+shift between the two wire values, so that the padding acts, aims the
+spine registers 22 ps early and sizes the spine legs 15 ps early (both
+for the offsets measured on extraction), and lets a gate of up to 32
+registers drive them from its root buffer alone. It was run through the
+clock stage on the sixth pass's placement at 3 threads (placement
+estimates only, nothing routed):
+
+.. list-table:: Clock stage on the sixth pass's placement, estimates, SS / FF
+   :header-rows: 1
+
+   * - figure
+     - sixth pass (unpatched)
+     - patched
+   * - tap arrival spread (limit 20 ps)
+     - 3.1 / 11.4 ps
+     - 18.7 / 18.2 ps
+   * - spine registers, min / mean / max at SS
+     - 362.3 / 476.2 / 523.0 ps
+     - 400.6 / 456.0 / 493.4 ps
+   * - skew over both levels (limit 100 ps)
+     - 175.1 / 134.8 ps
+     - 137.6 / 106.6 ps
+   * - clock buffers and delay cells below the taps
+     - 2,200 and 0
+     - 1,048 and 121
+   * - worst hold
+     - -73.3 / -50.9 ps
+     - -58.8 / -48.5 ps
+
+Skew still misses at both corners, now set by the earliest spine
+registers (400.6 ps against the partitions' 458.1 ps): the padding stops
+at a gate whose latest register nears the insertion ceiling, so gates
+whose registers spread widely keep their early ones. Splitting the four
+tap-tree nets longer than 100 um changed nothing but hold. The patch goes
+into the next pass, and its leg lead is to be judged on extraction.
+
+Power grid, third attempt
+-------------------------
+
+Three variants of the grid were built on the sixth pass's placement and
+judged by the same IR estimate as before (bumps from the database's own
+M9, partition current at each M5 pin's middle, the fourth pass's power)
+and by a router-only global route of the placement. None of these
+figures comes from ``signoff``.
+
+.. list-table:: Grid variants, IR estimate (VDD / VSS) and router-only overflow
+   :header-rows: 1
+
+   * - grid
+     - worst drop
+     - overflow (M2/M3/M4/M5/M6/M7)
+   * - sixth pass (M7 at 10 um)
+     - 3.92% / 3.92%
+     - 58 (10/2/27/2/14/3)
+   * - M7 straps at 5 um pitch
+     - 3.08% / 2.87%
+     - 100 (23/4/40/2/26/5)
+   * - both M6 straps 0.544 um
+     - 3.26% / 3.50%
+     - not routed
+   * - second M6 pair every 10 um
+     - 3.33% / 3.02%
+     - not routed
+   * - M7 at 5 um and M6 at 0.544 um
+     - 2.53% / 2.83%
+     - 213 (50/8/91/2/54/8)
+
+The M6 pair is centred on the mean phase of the two rows' pins, so the
+north pins' middles lie in the VDD strap and the south pins' in the VSS
+strap, and the other net reaches its strap through 0.385 um of the
+0.12 um M5 pin. The current then runs up to 3.2 um along the M6 strap to
+the nearest M7 of its net, which the 5 um pitch halves. The spine and
+channels read 0.66 to 1.26% with every variant, which is the share of the
+M8, M9 and bump network. The 5 um M7 pitch goes into the next pass; no
+variant reaches 2%.
+
+Sixth pass
+----------
+
+The sixth pass started from the partition of b3e9a95 and the merged next
+floorplan, at 8 threads (the make default). Placement and the clock stage
+ran (the clock stage now repairs with 20% slew and capacitance margin).
+Its clock stage report on estimates: tap spread 3.1 / 11.4 ps, spine
+registers 362.3 to 523.0 ps, skew over both levels 175.1 ps at SS, worst
+setup -145.3 ps and hold -73.3 ps after the stage's repair.
+
+The global route stage now repairs on the global routes. Tried first on
+the next floorplan's copy at 3 threads, ``repair_design`` finished in 40
+minutes (692 buffers, 153 resized, slew misses 612 to 234) and setup
+repair took -130.0 ps to within its 20 ps margin at 3.2 ps, where the
+fifth pass's overflow had stalled the router's maze stage. Hold repair
+then stopped the session at its first buffer with a segmentation fault
+in ``updateDbAccessPoints``, under ``updateDirtyRoutes``. In the sixth
+pass itself (8 threads) ``repair_design`` inserted 500 buffers (slew
+misses 504 to 168, setup -123.9 to -110.5 ps), setup repair ended with its 90 endpoints
+at 20.0 ps of slack (4 buffers, 221 cells resized), and hold repair on
+placement estimates reached +10.0 ps with 627 buffers; the detailed placement that followed the opening of the
+incremental route then stopped in ``addDirtyNet`` on the hold buffers'
+nets, which the router had not seen. The stage now places the hold
+buffers inside the incremental route. Neither attempt wrote a database,
+so the sixth pass has no routed layout yet, and every figure of the
+pending list is still the fifth pass's.
