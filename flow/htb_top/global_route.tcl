@@ -35,13 +35,11 @@ puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitan
 
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 
-# Hold buffers are placed on placement estimates, inside the incremental route so that the router
-# knows their nets. On global routes the first of them stopped the session in updateDbAccessPoints, and
-# placed before the incremental route opened, detailed placement stopped in addDirtyNet on their nets.
-# The hold paths are short, so the estimate serves.
+# Hold stays with the clock stage and the ECO. On global routes the first hold buffer stopped the
+# session in updateDbAccessPoints; placed on placement estimates before the incremental route opened,
+# detailed placement stopped in addDirtyNet on their nets, and placed inside it, the incremental route
+# stopped with DRT-0300 (no preferred access point) on one of the 627.
 global_route -start_incremental
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 spine_taps_off 1
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
