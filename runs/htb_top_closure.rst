@@ -649,7 +649,10 @@ misses 504 to 168, setup -123.9 to -110.5 ps), setup repair ended with its 90 en
 at 20.0 ps of slack (4 buffers, 221 cells resized), and hold repair on
 placement estimates reached +10.0 ps with 627 buffers; the detailed placement that followed the opening of the
 incremental route then stopped in ``addDirtyNet`` on the hold buffers'
-nets, which the router had not seen. The stage now places the hold
-buffers inside the incremental route. Neither attempt wrote a database,
+nets, which the router had not seen. Placed inside the incremental
+route (third attempt), the same 627 buffers were legalized, and the
+incremental route then stopped with DRT-0300 (no preferred access point),
+naming no instance. No attempt wrote a database. The stage now repairs
+slew, capacitance and setup only, and hold stays with the clock stage;
 so the sixth pass has no routed layout yet, and every figure of the
 pending list is still the fifth pass's.
