@@ -652,7 +652,13 @@ incremental route then stopped in ``addDirtyNet`` on the hold buffers'
 nets, which the router had not seen. Placed inside the incremental
 route (third attempt), the same 627 buffers were legalized, and the
 incremental route then stopped with DRT-0300 (no preferred access point),
-naming no instance. No attempt wrote a database. The stage now repairs
-slew, capacitance and setup only, and hold stays with the clock stage;
-so the sixth pass has no routed layout yet, and every figure of the
-pending list is still the fifth pass's.
+naming no instance. A fourth run without hold repair stopped in the
+same place as the first (a segmentation fault in ``updateDbAccessPoints``,
+now under ``endIncremental``), in the incremental route after setup
+repair, which had resized 221 cells, added 4 buffers and cloned one gate.
+The incremental route after ``repair_design`` passed in every run. Every
+stop lies in the detailed router's pin access update, in a session that
+has already run the held clock nets' detailed route, so the held route is
+to move into a session of its own ahead of the global route stage. No
+run wrote a database, so the sixth pass has no routed layout, and every
+figure of the pending list is still the fifth pass's.

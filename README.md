@@ -55,7 +55,7 @@ The partition now takes the side of 105.84 um that 54% starting utilization give
 
 Open at the top: the top is not signed off. Its fifth pass (runs/htb_top_closure.rst) took the fourth pass's figures class by class. The trunk and H-tree are now routed alone and held before any other net, which brought the partition taps 80 to 128 ps earlier on extraction and the east-west difference from 55 to 12 ps; the tap spread is 33.6 ps at SS, and insertion (770.2 ps) and skew (292.1 ps) are now set by the spine's own trees, routed as signals through the congested spine. The grid's M6 and M8 pairs sit on the partitions' supply pins, which took the drop to 4.13% and 4.20%. Its global route left 1,524 tracks of overflow, most of them beside the new east channel, whose blockage filled the rows west of it; detailed routing was started with that overflow, to measure the clock and the grid on extraction, and ended at 4,226 violations. The channel's rows are now cut before global placement, which took the next floorplan through global route with 571 tracks. The ECO's detailed route has not finished in three attempts, and repair on global-route parasitics stalled in the global router, so slack, slew and hold stand as the clock stage left them. Every miss stands in `signoff/pending` with its figure and cause. `make signoff` has not been run end to end in one go.
 
-A sixth pass has been started from the partition of b3e9a95 and the next floorplan at 8 threads, with the clock stage repairing at 20% slew margin and the global route stage repairing slew, setup and hold on the global routes. At the cut east channel's overflow that repair now finishes (500 buffers, setup from -123.9 ps to its 20 ps margin), but three attempts of the stage stopped the tool at the hold buffers (a segmentation fault in the router's pin access update, one in detailed placement on their nets, and DRT-0300 in the incremental route), so the stage now leaves hold to the clock stage, so the pass has no routed layout and the table above still gives the fifth pass. The next pass also takes a mended padding of the spine's clock trees (skew over both levels 175.1 to 137.6 ps at SS on estimates) and M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87%), both tried on the sixth pass's placement only (runs/htb_top_closure.rst).
+A sixth pass has been started from the partition of b3e9a95 and the next floorplan at 8 threads, with the clock stage repairing at 20% slew margin and the global route stage repairing slew, setup and hold on the global routes. At the cut east channel's overflow that repair now finishes (500 buffers, setup from -123.9 ps to its 20 ps margin), but four runs of the stage stopped the tool after it (segmentation faults in the router's pin access update and in detailed placement, and DRT-0300), the last one with hold repair left out, all in a session that had already run the held clock route, so the pass has no routed layout and the table above still gives the fifth pass. The next pass also takes a mended padding of the spine's clock trees (skew over both levels 175.1 to 137.6 ps at SS on estimates) and M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87%), both tried on the sixth pass's placement only (runs/htb_top_closure.rst).
 
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
