@@ -160,9 +160,14 @@ top-taps:
 	  > $(basename $(TOP_TAPS_REPORT))_$(corner).log 2>&1 || { tail -5 $(basename $(TOP_TAPS_REPORT))_$(corner).log; status=1; };) \
 	cat $(TOP_TAPS_REPORT); exit $$status
 
-# routing to M7, global first
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb \
-  $(call content_stamp,$(TOP_STAMPS)/5_1_grt,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/global_route.tcl $(TOP_HOOKS)/htree_hold.tcl $(TOP_SDC))
+# routing to M7: the held clock nets alone in a session of their own, then the global route
+$(TOP_RESULTS)/5_0_held.odb: $(TOP_RESULTS)/4_cts.odb \
+  $(call content_stamp,$(TOP_STAMPS)/5_0_held,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/held_route.tcl $(TOP_HOOKS)/htree_hold.tcl)
+	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/held_route.tcl RUN_LOG_NAME_STEM=5_0_held
+	test -s $@
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_held.odb \
+  $(call content_stamp,$(TOP_STAMPS)/5_1_grt,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/global_route.tcl $(TOP_SDC))
 	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $@
 

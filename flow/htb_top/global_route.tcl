@@ -1,10 +1,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+# the held clock nets come routed from their own stage (held_route.tcl)
+load_design 5_0_held.odb 5_0_held.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-source [file join [file dirname [info script]] htree_hold.tcl]
+set held_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[odb::dbIntProperty_find $net held_wire] ne "NULL"} {
+    incr held_nets
+  }
+}
+if {!$held_nets} {
+  error "global_route: no held clock net in 5_0_held.odb"
+}
+puts "global_route: $held_nets held clock nets from the held route's stage"
 
-# The held nets' detailed route has already written every pin's access points, and a second pin_access
-# in the same session stopped with a segmentation fault in updateDbAccessPoints.
 spine_taps_off 1
 global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
 spine_taps_off 0
@@ -35,10 +43,6 @@ puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitan
 
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 
-# Hold stays with the clock stage and the ECO. On global routes the first hold buffer stopped the
-# session in updateDbAccessPoints; placed on placement estimates before the incremental route opened,
-# detailed placement stopped in addDirtyNet on their nets, and placed inside it, the incremental route
-# stopped with DRT-0300 (no preferred access point) on one of the 627.
 global_route -start_incremental
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 spine_taps_off 1
@@ -48,6 +52,20 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair_timing"
+
+# Hold on the global routes at both corners, in a session that has routed no net in detail. In the
+# sixth pass, in a session after the held route's detailed route, hold buffers stopped the tool in all
+# three places tried (runs/htb_top_closure.rst, Sixth pass).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+spine_taps_off 1
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_hold.rpt
+spine_taps_off 0
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after hold repair"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -357,7 +357,10 @@ set partition_times [lmap pin $partition_taps {dict get [arrival $pin] slow}]
 set middle [expr {([tcl::mathfunc::min {*}$partition_times] + [tcl::mathfunc::max {*}$partition_times]) / 2}]
 
 # A spine leg has no row segment, so its buffer is sized until its taps arrive in the middle of the
-# partition taps.
+# partition taps, less the lead below. The legs cross the spine through its congestion and came out
+# 23 ps later against the partition taps on extraction than on this estimate, so they are sized early
+# and the columns that need it are padded later.
+set leg_lead 15.0
 foreach half {west east} {
   set leg_taps {}
   foreach pin [[$block findNet htree_${half}_spine] getITerms] {
@@ -365,7 +368,7 @@ foreach half {west east} {
       lappend leg_taps [[$pin getInst] getName]/A
     }
   }
-  lassign [size_for htree_${half}_spine $middle $leg_taps] offset cell
+  lassign [size_for htree_${half}_spine [expr {$middle - $leg_lead}] $leg_taps] offset cell
   puts [format "htree: %s spine leg %s, taps %.1f ps from the middle of the partition taps" $half $cell $offset]
 }
 orfs_write_db $::env(RESULTS_DIR)/4_0_htree.odb
@@ -435,6 +438,71 @@ foreach iterm $gates {
   }
   puts [format "htree: %s drives its %d registers through a buffer" [$gate getName] [llength $loads]]
 }
+# A gate of up to 32 registers keeps only the root buffer next to it, which drives every register.
+# The builder's second level added about 25 ps to each gated register and nothing to the slew.
+set gate_most 32
+set direct_gates 0
+set direct_buffers 0
+foreach iterm $gates {
+  set output [[[$iterm getInst] findITerm GCLK] getNet]
+  set roots {}
+  foreach load [$output getITerms] {
+    if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] getName] eq $root_cell} {
+      lappend roots [$load getInst]
+    }
+  }
+  if {[llength $roots] != 1} {
+    continue
+  }
+  set root_net [[[lindex $roots 0] findITerm Y] getNet]
+  set registers {}
+  set buffers {}
+  set dummies {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$load getInst]
+      set load_output [$inst getFirstOutput]
+      if {[$inst findITerm CLK] in {NULL ""} && ($load_output in {NULL ""} || [$load_output getNet] in {NULL ""})} {
+        lappend dummies $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [$load_output getNet]
+      } else {
+        lappend registers $load
+      }
+    }
+  }
+  if {![llength $buffers] || [llength $registers] > $gate_most} {
+    continue
+  }
+  foreach load $registers {
+    $load disconnect
+  }
+
+  # The builder's dummy loads balanced the tree that goes, so they go too.
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {![llength [$net getITerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach load $registers {
+    $load connect $root_net
+  }
+  incr direct_gates
+  incr direct_buffers [llength $buffers]
+}
+puts [format "htree: %d clock gates drive their registers from the root buffer, %d buffers removed" $direct_gates $direct_buffers]
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 
@@ -489,9 +557,46 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The held H-tree reads its own wire value and the trees below the taps the signal value, so a spine
+# register is timed on the signal value and moved by the difference that the two values give at its tap.
+# Timing the whole path on the signal value put the taps 187 ps late and left every column unpadded.
+set register_taps {}
+dict for {key pins} $groups {
+  foreach pin $pins {
+    dict set register_taps $pin [expr {[lindex $key 1] eq "gated" ? "spine_tap_[lindex $key 0]" : "spine_free_[lindex $key 0]"}]
+  }
+}
+proc tap_shifts {} {
+  global tap_shift
+  set taps [lmap inst [get_cells {spine_tap_* spine_free_*}] {get_full_name $inst}]
+  set_wire_rc -clock -resistance 1.35e-02 -capacitance 1.20e-01
+  estimate_parasitics -placement
+  set held [lmap tap $taps {dict get [arrival $tap/A] slow}]
+  set_wire_rc -clock -resistance 3.23e-02 -capacitance 1.73e-01
+  estimate_parasitics -placement
+  foreach tap $taps time $held {
+    dict set tap_shift $tap [expr {$time - [dict get [arrival $tap/A] slow]}]
+  }
+}
+proc spine_arrival {pin} {
+  global tap_shift register_taps
+  return [expr {[dict get [arrival $pin] slow] + [dict get $tap_shift [dict get $register_taps $pin]]}]
+}
+proc mean_arrival {pins} {
+  if {[llength $pins] > 400} {
+    set pins [lmap {pin skip1 skip2 skip3} $pins {set pin}]
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [spine_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+tap_shifts
+
 # earliest, mean and latest arrival of the pins at the slow corner
 proc spread {pins} {
-  set times [lmap pin $pins {dict get [arrival $pin] slow}]
+  set times [lmap pin $pins {spine_arrival $pin}]
   return [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
     [tcl::mathfunc::max {*}$times]]
 }
@@ -529,7 +634,10 @@ proc tap_loads {name} {
 # The spine's registers are brought to the partitions' mean register arrival at the slow corner, and
 # kept under the latest that both the insertion limit and the skew over both levels allow.
 set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
-set target [expr {$partition_mean + ([view_insertion slow min] + [view_insertion slow max]) / 2}]
+# On the fifth pass's extraction the spine registers came out 22 ps later against the partitions'
+# registers than on this estimate, so they are aimed that much earlier.
+set spine_lag 22.0
+set target [expr {$partition_mean + ([view_insertion slow min] + [view_insertion slow max]) / 2 - $spine_lag}]
 set latest [expr {min(600.0, [tcl::mathfunc::min {*}$partition_times] + [view_insertion slow min] + 100.0) - 10.0}]
 set stage 25.0
 puts [format "htree: spine registers aimed at %.1f ps, latest %.1f ps" $target $latest]
@@ -565,6 +673,7 @@ for {set k 0} {$k < [llength $columns]} {incr k} {
   puts [format "htree: spine column %d, %d gated and %d free registers, taps and delay cells %s and %s" $k \
     {*}$counts {*}$cells]
 }
+tap_shifts
 
 # the delay cell right in front of the pin is taken out again
 proc drop_delay {pin} {

@@ -47,9 +47,27 @@ proc spine_taps_off {off} {
 # (72 nm, against 24 for a wire); with the narrow margin the third pass's route left 1,633 spacing
 # violations between pin wires and these blockages. A wire in such a window still fits only on the pin's
 # own track.
+# The blockages stay in the database, so a stage that loads a database which already has them (the global
+# route after the held route's stage) sources this file for its settings and adds none twice.
 set m5 [$tech findLayer M5]
 set margin [$m5 getSpacing 1000000 1000000]
 set blockages 0
+set present 0
+array unset route_obstructions
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set route_obstructions([[$box getTechLayer] getName],[$box xMin],[$box yMin],[$box xMax],[$box yMax]) 1
+}
+proc route_blockage {block layer x0 y0 x1 y1} {
+  upvar #0 route_obstructions present_set blockages count present found
+  if {[info exists present_set([$layer getName],$x0,$y0,$x1,$y1)]} {
+    incr found
+    return
+  }
+  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+  set present_set([$layer getName],$x0,$y0,$x1,$y1) 1
+  incr count
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -60,8 +78,7 @@ foreach inst [$block getInsts] {
   set x1 [$box xMax]
   set y1 [$box yMax]
   foreach name {M1 M2 M3 M4} {
-    odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1
-    incr blockages
+    route_blockage $block [$tech findLayer $name] $x0 $y0 $x1 $y1
   }
 
   # pin windows, in the south and north rows and around the clock pin
@@ -96,14 +113,12 @@ foreach inst [$block getInsts] {
     set left $x0
     foreach window [lsort -integer -index 0 $row] {
       if {[lindex $window 0] > $left} {
-        odb::dbObstruction_create $block $m5 $left $low [lindex $window 0] $high
-        incr blockages
+        route_blockage $block $m5 $left $low [lindex $window 0] $high
       }
       set left [expr {max($left, [lindex $window 2])}]
     }
     if {$left < $x1} {
-      odb::dbObstruction_create $block $m5 $left $low $x1 $high
-      incr blockages
+      route_blockage $block $m5 $left $low $x1 $high
     }
   }
 
@@ -113,13 +128,11 @@ foreach inst [$block getInsts] {
   set left $x0
   foreach window [lsort -integer -index 0 $inner] {
     lassign $window wx0 wy0 wx1 wy1
-    odb::dbObstruction_create $block $m5 $left $low $wx0 $high
-    odb::dbObstruction_create $block $m5 $wx0 $low $wx1 $wy0
-    odb::dbObstruction_create $block $m5 $wx0 $wy1 $wx1 $high
-    incr blockages 3
+    route_blockage $block $m5 $left $low $wx0 $high
+    route_blockage $block $m5 $wx0 $low $wx1 $wy0
+    route_blockage $block $m5 $wx0 $wy1 $wx1 $high
     set left $wx1
   }
-  odb::dbObstruction_create $block $m5 $left $low $x1 $high
-  incr blockages
+  route_blockage $block $m5 $left $low $x1 $high
 }
-puts "route: $blockages routing blockages over the partitions"
+puts "route: $blockages routing blockages over the partitions added, $present already in the database"
