@@ -662,3 +662,76 @@ has already run the held clock nets' detailed route, so the held route is
 to move into a session of its own ahead of the global route stage. No
 run wrote a database, so the sixth pass has no routed layout, and every
 figure of the pending list is still the fifth pass's.
+
+Seventh pass
+------------
+
+The seventh pass starts from the sixth pass's placement (partition of
+b3e9a95, 8 threads) with the top flow of a5a3fb5: the clock stage takes
+the spine padding patch that was tried on the sixth pass's placement, and
+the held clock route moves into a stage of its own (``5_0_held``), so
+that the global route stage's repairs run in a session that has routed
+no net in detail. The grid stays as in the sixth pass (M7 at 10 um); the
+5 um pitch would have meant a new floorplan and placement, and its 42
+tracks of extra overflow were not wanted before the route.
+
+Clock stage, on placement estimates (``htree_taps.rpt`` of the stage):
+tap spread 18.7 ps SS and 18.2 ps FF, spine registers 400.6 to 493.4 ps
+(mean 456.0 ps) against the partitions' 458.1 to 538.2 ps, insertion
+400.6 to 538.2 ps, skew over both levels 137.6 ps SS and 106.6 ps FF
+(175.1 ps SS in the sixth pass), worst setup -125.6 ps and hold -58.8 ps
+after the stage's repair (-145.3 and -73.3 ps in the sixth pass). The
+figures equal the trial's on the same placement.
+
+The held route's stage routed the port net, trunk and H-tree (12 nets)
+alone in about four minutes. The global route stage then ran to its end
+for the first time with every repair in it, hold included:
+
+.. list-table:: Global route stage, seventh pass, 8 threads (worst of both corners, global-route parasitics)
+   :header-rows: 1
+
+   * - step
+     - setup ps
+     - hold ps
+     - slew misses
+     - what changed
+   * - global route (91 tracks of overflow: 23/3/28/1/31/5 on M2 to M7)
+     - -150.9
+     - -91.6
+     - 508
+     -
+   * - ``repair_design``, 20% margins, and incremental route
+     - -145.3
+     - -89.6
+     - 62
+     - 534 buffers in 430 nets, 116 cells resized
+   * - setup repair, 20 ps margin, and incremental route
+     - -71.4
+     - -89.6
+     - 61
+     - 475 cells resized (298 of them in threshold voltage), 26 buffers
+       inserted and 67 removed, 2 clones, 11 pin swaps
+   * - hold repair, 10 ps margin, and incremental route
+     - -85.8
+     - -1.2
+     - 63
+     - 567 endpoints; 4 hold buffers left at the end, the rest by sizing
+
+No step stopped the tool, which confirms the cause found in the sixth
+pass: the stops came from a session that had already run the held
+nets' detailed route. The congestion markers after the last incremental
+route sum to 385 overflowed tracks (160 in a run of the same stage
+without hold repair, stopped after its first detailed-route iterations
+in favour of this one).
+
+The setup misses left at global route are two kinds. The response path
+from a response buffer's ``sending`` flag across the spine to the west
+partitions (``u_port0/rsp_data[66]`` -78.9 ps on placement estimates of
+the stage's database): a spine launch at 380.8 ps, a select fanout of 37
+and then the spine's length to the west end in buffered wire, with
+slews up to 229 ps between repeaters. And ``host*_rsp_tready`` into the partitions
+(-16 to -18 ps): the input delay of 420 ps counts from the mean register
+arrival (431.7 ps here), and the partition's view asks 342 ps of setup
+at its pin, so the 58 ps of input buffer and wire in the top has no
+room; this is a budget between the top's input delay and the
+partition's path from the pin, not a path that the top can repair.
