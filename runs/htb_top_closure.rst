@@ -735,3 +735,83 @@ arrival (431.7 ps here), and the partition's view asks 342 ps of setup
 at its pin, so the 58 ps of input buffer and wire in the top has no
 room; this is a budget between the top's input delay and the
 partition's path from the pin, not a path that the top can repair.
+
+The detailed route (nine iterations, 8 threads, 65 minutes) fell from
+57,696 violations after the first iteration to 1 (one M2 spacing), where
+the fifth pass ended at 4,226. The route and its final stage ran without
+the ECO (``TOP_ECO=0``). An ECO trial on a copy of the routed database (3
+threads) stopped at its first step: the stage's global route returned
+without routing or a line of output, and ``estimate_parasitics
+-global_routing`` then stopped with EST-0005; the flow's own extraction
+before it read setup -145.7 ps, hold -70.8 ps and 181 slew misses.
+
+.. list-table:: Seventh pass against the fifth, whole ``signoff`` run of the top and own checks on its layout
+   :header-rows: 1
+
+   * - figure
+     - fifth pass
+     - seventh pass
+   * - verdict
+     - FAIL, 21 pass
+     - FAIL, 21 pass; lvs and levels failed only on their pending rows, which now pass and are removed
+   * - detailed-route violations (router / routing check)
+     - 4,226
+     - 1 / 9 (three places on M4 beside held H-tree nets at spine taps)
+   * - drc markers
+     - 454 to 464 at the spine's east end
+     - 2 (M4.S.2 at 179.5, 116.2 um)
+   * - lvs
+     - 50 shorts
+     - pass
+   * - setup at SS
+     - -0.298 ns, 920 endpoints
+     - -0.146 ns, 366 endpoints
+   * - hold at SS / FF
+     - FF -0.063 ns, 9 endpoints
+     - SS -0.056 ns, 6 endpoints / FF -0.034 ns, 33
+   * - slew misses at SS
+     - 1,454
+     - 173 (worst a spine clock leaf, 0.488 ns); scan_out[41] has no port buffer
+   * - port skew at SS, clock slew at TT
+     - 126.4 ps, 167 ps on 18 pins
+     - 140.6 ps, 305 ps on 91 pins
+   * - static IR drop VDD / VSS (same grid)
+     - 4.13% / 4.20%
+     - 4.13% / 4.20%
+   * - power at TT
+     - 492.9 mW
+     - 492.2 mW
+   * - tap spread, extracted, SS / FF
+     - 33.6 / 12.4 ps
+     - 17.2 / 14.2 ps (passes)
+   * - flat setup at SS
+     - -368.8 ps
+     - -165.4 ps
+   * - flat hold at SS / FF
+     - -113.3 / -72.1 ps
+     - -79.2 / -50.1 ps
+   * - insertion from the clk pin at SS / FF, flat
+     - 770.2 / 523.5 ps
+     - 781.8 / 557.9 ps
+   * - skew over both levels at SS / FF, flat
+     - 292.1 / 204.9 ps
+     - 248.3 / 205.9 ps
+
+The tap spread now passes on extraction at both corners, so the trunk and
+H-tree as held meet their budget. What sets insertion, skew, port skew
+and clock slew is the spine's own trees below the taps: on extraction
+they run 188.9 to 419.7 ps at SS against 155.3 to 248.1 ps on the clock
+stage's estimates, since below the taps they are routed as signals
+through the spine and the clock stage sizes and pads them on placement
+estimates. The clock stage's padding therefore aimed them right (skew
+137.6 ps on estimates) while the routed latest branches come out up to
+170 ps late. The next pass's clock fix is to time the spine trees on
+global-route parasitics (or route them as held nets like the H-tree) and
+pad them again there, before signal routing.
+
+The remaining setup misses are the response path across the spine
+(response buffer ``fresh_valid`` and ``sending`` flags to the crossbar's
+selection and to ``u_port0/rsp_data``), launched by spine registers that
+are themselves late; the hold misses are engine response inputs with
+zero minimum input delay into response buffer registers clocked 520 ps
+or more after the pin. Both follow the spine trees' lateness.

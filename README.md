@@ -4,11 +4,11 @@ Albacete-HTB is the host front end of a search coprocessor in ASAP7 at 850 MHz. 
 
 ![The htb_port partition as placed: register-file macros orange, scan flops blue, other cells grey, M5 supply straps purple, host pins on the north edge and spine pins on the south edge red](runs/htb_port_placed.png)
 
-![The routed top of the fifth pass (top flow of 523f497): eight partitions orange in two rows, the spine between them and the channels and east strip with their flops blue; the dense column at the spine's east end is the rows filled beside the east channel's blockage](runs/htb_top_layout.png)
+![The routed top of the seventh pass (top flow of a5a3fb5): eight partitions orange in two rows, the spine between them and the channels and east strip with their flops blue](runs/htb_top_layout.png)
 
 ## Targets and results
 
-Figures come from the runs named beside them. The partition's come from its whole `signoff` run on its rebuild at b3e9a95 (side 105.84 um), made in a clean tree at 4 threads and not recorded in `runs/signoff.csv`, except where another run is named. The top's come from its fifth pass: built from synthesis with the top flow of 523f497 on the partition of 4396632, routed to nine detailed-route iterations without the ECO (`TOP_ECO=0`), with its final stage, GDS and whole `signoff` run recorded in `runs/signoff.csv` (runs/htb_top_closure.rst, section Fifth pass). Flat timing and the tap report on extraction ran on that layout at 8cf64c4; the other own checks (scan shift, shift-mode flat timing, budgets, design targets, four-state) last ran on the fourth pass's layout (runs/own_checks.rst).
+Figures come from the runs named beside them. The partition's come from its whole `signoff` run on its rebuild at b3e9a95 (side 105.84 um), made in a clean tree at 4 threads and not recorded in `runs/signoff.csv`, except where another run is named. The top's come from its seventh pass: the sixth pass's placement (built from synthesis with the top flow of the sixth pass on the partition of b3e9a95), then the clock stage, held route, global route with its repairs and nine detailed-route iterations with the top flow of a5a3fb5, without the ECO (`TOP_ECO=0`), with its final stage, GDS and whole `signoff` run recorded in `runs/signoff.csv` (runs/htb_top_closure.rst, section Seventh pass). Flat timing, the tap report on extraction and the design targets ran on that layout at b229ad2; the other own checks (scan shift, shift-mode flat timing, budgets, four-state) are named in runs/own_checks.rst with the layout they last ran on.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -28,20 +28,20 @@ Figures come from the runs named beside them. The partition's come from its whol
 | partition hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 7.16%, 9.6% | `make design-targets-port`, b17270e |
 | partition DRC | clean | 0 | signoff htb_port, b17270e |
 | partition starting utilization, die area | 54%, at most 11,203 um2 | 53.9%, 11,202 um2 | `make design-targets-port` on the fifth pass's partition, 4396632; signoff, b3e9a95 |
-| top whole signoff run | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; levels fails on the partition run of 4396632, every other failure pending (open) | fifth pass's top signoff run (top flow of 523f497, partition of 4396632, no ECO), recorded at 8cf64c4 |
-| top setup slack, SS with OCV, routed | 0 or more | -0.298 ns, 920 endpoints (open, no repair after the clock stage) | same run |
-| top hold slack, FF, routed | 0 or more | -0.063 ns, 9 endpoints (open) | same run |
-| top detailed route | clean | 4,226 violations after nine iterations, at the spine's east end beside the channel (open) | `make top-route`, 523f497 |
-| top DRC, LVS | clean | markers at the spine's east end, 50 shorts (open) | fifth pass's top signoff run (top flow of 523f497, partition of 4396632, no ECO), recorded at 8cf64c4 |
-| top static IR drop | 2% | VDD 4.13%, VSS 4.20% (open; 4.96% and 7.60% in the fourth pass) | same run |
-| top power at TT | none set | 492.9 mW | same run |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 126.4 ps, 167 ps on 18 order-FIFO pins (open) | same run |
-| H-tree tap arrival spread | 20 ps | 33.6 ps SS (open), 12.4 ps FF, extracted; 2.9 ps and 11.8 ps on estimates | `make taps-extracted` on the fifth pass's signoff layout, 8cf64c4 |
-| clock insertion from the pin, flat, extracted | 600 ps | 770.2 ps SS (open), 523.5 ps FF | `make flat-timing-slow flat-timing-fast`, 8cf64c4 on the fifth pass's layout |
-| skew over both levels, flat, extracted | 100 ps | 292.1 ps SS, 204.9 ps FF (open) | same run |
-| flat setup and hold, both levels, extracted | 0 or more | setup -368.8 ps SS; hold -113.3 ps SS, -72.1 ps FF (open) | same run |
-| top hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 2.68%, 9.0% | `make design-targets-top`, 95ba90c on the 3324f3e layout |
-| channels between partitions | 12 um at most | 10.098 um (10.368 um in the fifth pass's floorplan) | same run |
+| top whole signoff run | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; lvs and levels failed only on their pending rows (both checks now pass, rows removed); routing, drc, slack, clocks, electrical and ir pending (open) | seventh pass's top signoff run (top flow of a5a3fb5, partition of b3e9a95, no ECO), recorded at b229ad2 |
+| top setup slack, SS with OCV, routed | 0 or more | -0.146 ns, 366 endpoints (open; repaired at global route to -0.086 ns there) | same run |
+| top hold slack, FF, routed | 0 or more | -0.034 ns, 33 endpoints; -0.056 ns at SS on 6 (open) | same run |
+| top detailed route | clean | 1 violation after nine iterations; the routing check reads 9 in three places on M4 beside held H-tree nets (open) | `make top-route`, a5a3fb5 |
+| top DRC, LVS | clean | 2 M4.S.2 markers at one of those places (open); LVS clean | same signoff run |
+| top static IR drop | 2% | VDD 4.13%, VSS 4.20% (open; same grid as the fifth pass; 4.96% and 7.60% in the fourth) | same run |
+| top power at TT | none set | 492.2 mW | same run |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 140.6 ps, 305 ps on 91 spine pins (open) | same run |
+| H-tree tap arrival spread | 20 ps | 17.2 ps SS, 14.2 ps FF, extracted (met); 18.7 ps and 18.2 ps on estimates | `make taps-extracted` on the seventh pass's signoff layout, b229ad2 |
+| clock insertion from the pin, flat, extracted | 600 ps | 781.8 ps SS (open), 557.9 ps FF | `make flat-timing-slow flat-timing-fast`, b229ad2 on the seventh pass's layout |
+| skew over both levels, flat, extracted | 100 ps | 248.3 ps SS, 205.9 ps FF (open) | same run |
+| flat setup and hold, both levels, extracted | 0 or more | setup -165.4 ps SS; hold -79.2 ps SS, -50.1 ps FF (open) | same run |
+| top hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 4.48%, 8.7% | `make design-targets`, b229ad2 on the seventh pass's layout |
+| channels between partitions | 12 um at most | 10.368 um | same run |
 | top scan shift, routed netlists | every chain | 42 chains hold all 45,730 scan flops | `make scan-shift-top`, 95ba90c on the 3324f3e layout |
 | no control output unknown after reset | none | 99 signals known in 779 samples | `make four-state`, synthesized netlists |
 | partition cells, synthesized | 22,500 (estimate) | 27,253 | signoff htb_port, b17270e |
@@ -51,11 +51,11 @@ Figures come from the runs named beside them. The partition's come from its whol
 
 Closed: the partition is signed off. Rebuilt at its new side of 105.84 um at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks; earlier runs at b17270e, bd81dd8, 039ecac and 3324f3e on the 106.11 um side also passed. The bench, coverage and mutant targets are met at both levels, and coverage runs in CI.
 
-The partition now takes the side of 105.84 um that 54% starting utilization gives (53.9%, 11,202 um2 against the specification's 11,203), and its clock tree builder runs with a fanout limit of 10, which took its register skew from 69.5 to 57.8 ps. Built so at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks. The fifth top pass was built on the partition of 4396632, which differs only in its slew margin and whose run failed electrical on one net.
+The partition now takes the side of 105.84 um that 54% starting utilization gives (53.9%, 11,202 um2 against the specification's 11,203), and its clock tree builder runs with a fanout limit of 10, which took its register skew from 69.5 to 57.8 ps. Built so at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks. The fifth top pass was built on the partition of 4396632, which differs only in its slew margin and whose run failed electrical on one net; the seventh pass is built on b3e9a95, and its levels check passes.
 
-Open at the top: the top is not signed off. Its fifth pass (runs/htb_top_closure.rst) took the fourth pass's figures class by class. The trunk and H-tree are now routed alone and held before any other net, which brought the partition taps 80 to 128 ps earlier on extraction and the east-west difference from 55 to 12 ps; the tap spread is 33.6 ps at SS, and insertion (770.2 ps) and skew (292.1 ps) are now set by the spine's own trees, routed as signals through the congested spine. The grid's M6 and M8 pairs sit on the partitions' supply pins, which took the drop to 4.13% and 4.20%. Its global route left 1,524 tracks of overflow, most of them beside the new east channel, whose blockage filled the rows west of it; detailed routing was started with that overflow, to measure the clock and the grid on extraction, and ended at 4,226 violations. The channel's rows are now cut before global placement, which took the next floorplan through global route with 571 tracks. The ECO's detailed route has not finished in three attempts, and repair on global-route parasitics stalled in the global router, so slack, slew and hold stand as the clock stage left them. Every miss stands in `signoff/pending` with its figure and cause. `make signoff` has not been run end to end in one go.
+Open at the top: the top is not signed off. Its seventh pass (runs/htb_top_closure.rst) is the first with every repair on the global routes: the held clock route runs in a stage of its own, after which slew, setup and hold repair at global route finished in one session (setup -150.9 to -85.8 ps, hold -91.6 to -1.2 ps, slew misses 508 to 63, 91 tracks of overflow), where all four runs of the sixth pass had stopped the tool in the router's pin access update in a session that had run the held route. The detailed route ended at 1 violation (4,226 in the fifth pass), LVS is clean, and the tap spread passes on extraction (17.2 ps SS, 14.2 ps FF). Open: setup -0.146 ns and hold -0.034 ns at FF, 173 slew misses, port skew 140.6 ps and clock slew 305 ps, 9 routing violations and 2 DRC markers beside held H-tree nets at spine taps, IR 4.13% / 4.20% (grid unchanged), and flat insertion 781.8 ps and skew 248.3 ps. Most of the clock and slack misses follow the spine's own trees below the taps, which on extraction run up to 170 ps later than on the clock stage's estimates, because they are routed as signals through the spine. The ECO has not run on the seventh pass: its global route returned without routing on the routed database. Every miss stands in `signoff/pending` with its figure and cause. `make signoff` has not been run end to end in one go.
 
-A sixth pass has been started from the partition of b3e9a95 and the next floorplan at 8 threads, with the clock stage repairing at 20% slew margin and the global route stage repairing slew, setup and hold on the global routes. At the cut east channel's overflow that repair now finishes (500 buffers, setup from -123.9 ps to its 20 ps margin), but four runs of the stage stopped the tool after it (segmentation faults in the router's pin access update and in detailed placement, and DRT-0300), the last one with hold repair left out, all in a session that had already run the held clock route, so the pass has no routed layout and the table above still gives the fifth pass. The next pass also takes a mended padding of the spine's clock trees (skew over both levels 175.1 to 137.6 ps at SS on estimates) and M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87%), both tried on the sixth pass's placement only (runs/htb_top_closure.rst).
+The next pass takes M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87% on the sixth pass's placement), the port buffer restored after each repair (scan_out[41] lost its buffer in the clock stage's repair), and the spine trees timed and padded on global-route parasitics.
 
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
