@@ -195,6 +195,115 @@ the ``signoff`` IR check as its feed points. The chip's power bumps must
 land on those positions. The block's drop limit counts from there down to
 its cells, and any drop above M9 belongs to the chip.
 
+Partition boundary budgets
+--------------------------
+
+Each partition copy sees its own boundary timing. ``make partition-budgets``
+reads the flat timing at SS of the routed top and writes, for each copy, the
+arrival at each input pin group and the required time at each output pin
+group, relative to that copy's clock arrival, as one budget SDC per copy.
+On the seventh pass's signoff layout (flat timing at SS run at b229ad2) the
+tightest copy of each group reads (ps; "partition" is the partition's own
+``func`` constraint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - direction
+     - max, tightest copy
+     - partition max
+     - min, tightest copy
+     - partition min
+   * - ``host_req_*``
+     - input
+     - 575.2 (u_port4)
+     - 470
+     - -20.1 (u_port2)
+     - 0
+   * - ``host_req_*``
+     - output
+     - 439.0 (u_port3)
+     - 470
+     - 73.8 (u_port4)
+     - 0
+   * - ``host_rsp_*``
+     - input
+     - 534.3 (u_port5)
+     - 470
+     - 9.6 (u_port3)
+     - 0
+   * - ``host_rsp_*``
+     - output
+     - 581.5 (u_port3)
+     - 470
+     - 78.5 (u_port4)
+     - 0
+   * - ``disp_*``
+     - input
+     - 389.8 (u_port7)
+     - 706
+     - 43.5 (u_port4)
+     - 30
+   * - ``disp_*``
+     - output
+     - 760.6 (u_port0)
+     - 600
+     - 8.8 (u_port1)
+     - 0
+   * - ``rsp_*``
+     - input
+     - 1162.0 (u_port4)
+     - 706
+     - 126.4 (u_port7)
+     - 30
+   * - ``rsp_head_slot``
+     - output
+     - 1059.9 (u_port4)
+     - 600
+     - 158.1 (u_port3)
+     - 0
+   * - ``cfg_*``
+     - input
+     - 657.0 (u_port7)
+     - 706
+     - 11.4 (u_port0)
+     - 30
+   * - ``cfg_*``
+     - output
+     - 747.5 (u_port7)
+     - 600
+     - 68.9 (u_port5)
+     - 0
+   * - ``rst_n``
+     - input
+     - 807.9 (u_port3)
+     - 706
+     - 276.7 (u_port0)
+     - 30
+   * - scan
+     - input
+     - 4490.7 (u_port7)
+     - 5000
+     - 17.0 (u_port0)
+     - 30
+   * - scan
+     - output
+     - 4426.3 (u_port3)
+     - 5000
+     - 185.8 (u_port0)
+     - 0
+
+Open: the partition's constraints are kinder than the tightest copy in
+eleven of these limits, so the script fails. The largest gaps, the ``rsp``
+inputs (1,162 ps against 706) and ``rsp_head_slot`` outputs, lie on the
+response path across the spine, which the top still misses (flat setup
+-165.4 ps at SS); the host groups' gaps (up to 111 ps) have not been
+traced path by path. The partition has not been tightened and signed
+off again on these figures: they come from a top that misses setup on the
+same paths, and a partition constrained to them could not close (the
+``rsp`` input would leave 14 ps of the period).
+
 Scan ports
 ----------
 

@@ -753,7 +753,9 @@ before it read setup -145.7 ps, hold -70.8 ps and 181 slew misses.
      - seventh pass
    * - verdict
      - FAIL, 21 pass
-     - FAIL, 21 pass; lvs and levels failed only on their pending rows, which now pass and are removed
+     - OPEN, 23 pass, open routing, drc, slack, clocks, electrical, ir
+       (run recorded at 5dd853e; the first run at b229ad2 failed lvs and
+       levels only on their pending rows, which both checks now pass)
    * - detailed-route violations (router / routing check)
      - 4,226
      - 1 / 9 (three places on M4 beside held H-tree nets at spine taps)
@@ -771,7 +773,7 @@ before it read setup -145.7 ps, hold -70.8 ps and 181 slew misses.
      - SS -0.056 ns, 6 endpoints / FF -0.034 ns, 33
    * - slew misses at SS
      - 1,454
-     - 173 (worst a spine clock leaf, 0.488 ns); scan_out[41] has no port buffer
+     - 173 (worst a spine clock leaf, 0.488 ns); scan_out[41] has no port buffer (its flop drives it directly from placement on)
    * - port skew at SS, clock slew at TT
      - 126.4 ps, 167 ps on 18 pins
      - 140.6 ps, 305 ps on 91 pins

@@ -342,6 +342,37 @@ stops with::
 
     partition_budgets: build/checks/flat_timing/shift_slow.log has registers without a clock arrival on top, u_port0, ...
 
+Seventh pass
+------------
+
+On the seventh pass's signoff layout (``build/signoff/htb_top`` of the run
+recorded at b229ad2, with the partition's signoff layout of b3e9a95), run
+at b229ad2 and 5dd853e::
+
+    flat_timing: slow setup WNS -165.4 ps TNS -26115.7 ps, hold WNS -79.2 ps TNS -374.4 ps
+    flat_timing: slow insertion delay 781.8 ps, skew 248.3 ps over both levels
+    flat_timing: fast setup WNS 85.6 ps TNS 0.0 ps, hold WNS -50.1 ps TNS -1935.9 ps
+    flat_timing: fast insertion delay 557.9 ps, skew 205.9 ps over both levels
+    flat_timing: shift_slow setup WNS 842.6 ps TNS 0.0 ps, hold WNS -26.3 ps TNS -26.3 ps
+    flat_timing: shift_fast setup WNS 1011.1 ps TNS 0.0 ps, hold WNS -34.2 ps TNS -185.8 ps
+    tap arrival spread: 17.2 ps (limit 20)        (slow, SS.spef)
+    tap arrival spread: 14.2 ps (limit 20)        (fast, FF.spef)
+    scan_shift: PASS htb_port, 4 chains hold all 4621 scan flops
+    scan_shift: PASS htb_top, 42 chains hold all 45730 scan flops
+    targets: htb_top hold_buffers 4.48% of cell area (4912 buffers, 376.1 um2) (limit under 10%)
+    targets: htb_top slvt 8.7% of cells (4897 of 56128) (limit at most 25%)
+    targets: PASS htb_top
+
+Every flat run fails (listed in ``signoff/pending``), the tap report and
+scan shift pass. The shift-mode hold misses are functional ``D`` pins of
+the response buffers and the scheduler's credits (``fresh_slot``,
+``in_valid``, ``credit_q``), the same late spine registers as in
+``func``. ``make partition-budgets`` ran on these logs and wrote
+``runs/partition_budgets.rst`` and one budget SDC per copy; it fails,
+since the partition's constraints are kinder than the tightest copy in
+eleven limits (Integration notes, Partition boundary budgets). The
+four-state run was not repeated.
+
 Not checked
 -----------
 

@@ -8,7 +8,7 @@ Albacete-HTB is the host front end of a search coprocessor in ASAP7 at 850 MHz. 
 
 ## Targets and results
 
-Figures come from the runs named beside them. The partition's come from its whole `signoff` run on its rebuild at b3e9a95 (side 105.84 um), made in a clean tree at 4 threads and not recorded in `runs/signoff.csv`, except where another run is named. The top's come from its seventh pass: the sixth pass's placement (built from synthesis with the top flow of the sixth pass on the partition of b3e9a95), then the clock stage, held route, global route with its repairs and nine detailed-route iterations with the top flow of a5a3fb5, without the ECO (`TOP_ECO=0`), with its final stage, GDS and whole `signoff` run recorded in `runs/signoff.csv` (runs/htb_top_closure.rst, section Seventh pass). Flat timing, the tap report on extraction and the design targets ran on that layout at b229ad2; the other own checks (scan shift, shift-mode flat timing, budgets, four-state) are named in runs/own_checks.rst with the layout they last ran on.
+Figures come from the runs named beside them. The partition's come from its whole `signoff` run on its rebuild at b3e9a95 (side 105.84 um), made in a clean tree at 4 threads and not recorded in `runs/signoff.csv`, except where another run is named. The top's come from its seventh pass: the sixth pass's placement (built from synthesis with the top flow of the sixth pass on the partition of b3e9a95), then the clock stage, held route, global route with its repairs and nine detailed-route iterations with the top flow of a5a3fb5, without the ECO (`TOP_ECO=0`), with its final stage, GDS and whole `signoff` run recorded in `runs/signoff.csv` at 5dd853e (runs/htb_top_closure.rst, section Seventh pass). Flat timing in both modes, the tap report on extraction, the design targets, scan shift and the partition budgets ran on that layout at b229ad2 and 5dd853e (runs/own_checks.rst, section Seventh pass); the four-state run last ran on the synthesized netlists.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -28,7 +28,7 @@ Figures come from the runs named beside them. The partition's come from its whol
 | partition hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 7.16%, 9.6% | `make design-targets-port`, b17270e |
 | partition DRC | clean | 0 | signoff htb_port, b17270e |
 | partition starting utilization, die area | 54%, at most 11,203 um2 | 53.9%, 11,202 um2 | `make design-targets-port` on the fifth pass's partition, 4396632; signoff, b3e9a95 |
-| top whole signoff run | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; lvs and levels failed only on their pending rows (both checks now pass, rows removed); routing, drc, slack, clocks, electrical and ir pending (open) | seventh pass's top signoff run (top flow of a5a3fb5, partition of b3e9a95, no ECO), recorded at b229ad2 |
+| top whole signoff run | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass; routing, drc, slack, clocks, electrical and ir pending (open) | seventh pass's top signoff run (top flow of a5a3fb5, partition of b3e9a95, no ECO), recorded at 5dd853e; the run at b229ad2 on the same layout failed lvs and levels only on their stale pending rows |
 | top setup slack, SS with OCV, routed | 0 or more | -0.146 ns, 366 endpoints (open; repaired at global route to -0.086 ns there) | same run |
 | top hold slack, FF, routed | 0 or more | -0.034 ns, 33 endpoints; -0.056 ns at SS on 6 (open) | same run |
 | top detailed route | clean | 1 violation after nine iterations; the routing check reads 9 in three places on M4 beside held H-tree nets (open) | `make top-route`, a5a3fb5 |
@@ -42,7 +42,7 @@ Figures come from the runs named beside them. The partition's come from its whol
 | flat setup and hold, both levels, extracted | 0 or more | setup -165.4 ps SS; hold -79.2 ps SS, -50.1 ps FF (open) | same run |
 | top hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 4.48%, 8.7% | `make design-targets`, b229ad2 on the seventh pass's layout |
 | channels between partitions | 12 um at most | 10.368 um | same run |
-| top scan shift, routed netlists | every chain | 42 chains hold all 45,730 scan flops | `make scan-shift-top`, 95ba90c on the 3324f3e layout |
+| top scan shift, routed netlists | every chain | 42 chains hold all 45,730 scan flops | `make scan-shift`, 5dd853e on the seventh pass's layout |
 | no control output unknown after reset | none | 99 signals known in 779 samples | `make four-state`, synthesized netlists |
 | partition cells, synthesized | 22,500 (estimate) | 27,253 | signoff htb_port, b17270e |
 | top cells, synthesized | 17,000 (estimate), size bar 51,000 | 41,313 | top signoff run, 3324f3e |
@@ -55,7 +55,7 @@ The partition now takes the side of 105.84 um that 54% starting utilization give
 
 Open at the top: the top is not signed off. Its seventh pass (runs/htb_top_closure.rst) is the first with every repair on the global routes: the held clock route runs in a stage of its own, after which slew, setup and hold repair at global route finished in one session (setup -150.9 to -85.8 ps, hold -91.6 to -1.2 ps, slew misses 508 to 63, 91 tracks of overflow), where all four runs of the sixth pass had stopped the tool in the router's pin access update in a session that had run the held route. The detailed route ended at 1 violation (4,226 in the fifth pass), LVS is clean, and the tap spread passes on extraction (17.2 ps SS, 14.2 ps FF). Open: setup -0.146 ns and hold -0.034 ns at FF, 173 slew misses, port skew 140.6 ps and clock slew 305 ps, 9 routing violations and 2 DRC markers beside held H-tree nets at spine taps, IR 4.13% / 4.20% (grid unchanged), and flat insertion 781.8 ps and skew 248.3 ps. Most of the clock and slack misses follow the spine's own trees below the taps, which on extraction run up to 170 ps later than on the clock stage's estimates, because they are routed as signals through the spine. The ECO has not run on the seventh pass: its global route returned without routing on the routed database. Every miss stands in `signoff/pending` with its figure and cause. `make signoff` has not been run end to end in one go.
 
-The next pass takes M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87% on the sixth pass's placement), the port buffer restored after each repair (scan_out[41] lost its buffer in the clock stage's repair), and the spine trees timed and padded on global-route parasitics.
+The next pass takes M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87% on the sixth pass's placement), a port buffer on scan_out[41] (the hclk chain's output, driven by its last flop directly from placement on), and the spine trees timed and padded on global-route parasitics.
 
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
