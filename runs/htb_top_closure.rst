@@ -740,10 +740,27 @@ The detailed route (nine iterations, 8 threads, 65 minutes) fell from
 57,696 violations after the first iteration to 1 (one M2 spacing), where
 the fifth pass ended at 4,226. The route and its final stage ran without
 the ECO (``TOP_ECO=0``). An ECO trial on a copy of the routed database (3
-threads) stopped at its first step: the stage's global route returned
-without routing or a line of output, and ``estimate_parasitics
--global_routing`` then stopped with EST-0005; the flow's own extraction
-before it read setup -145.7 ps, hold -70.8 ps and 181 slew misses.
+threads) stopped at its first step: the stage's full global route routed
+no net (read again alone on the routed database: "Routed nets: 0", every
+layer at 0% demand, since every net already has wires), and
+``estimate_parasitics -global_routing`` then stopped with EST-0005; the
+flow's own extraction before it read setup -145.7 ps, hold -70.8 ps and
+181 slew misses. The stage as committed therefore cannot run on this
+database; its repairs need the extracted parasitics, and new nets an
+estimate of their own.
+
+A second trial aimed at the routing and drc misses only (scratch script on
+a copy, 4 and then 6 threads): the partition blockages added again, the
+wires of the three signal nets beside held H-tree nets destroyed, and a
+detailed route of the database with the held nets as ordinary wires. The
+router checked the whole die again (144 violations at 50% of its first
+iteration) and stopped with DRT-1231 (a pin without access point) on the
+``SE`` pin of an untouched order-FIFO flop; run again in a new session
+with that scan-enable net's wire destroyed too, it stopped the same way
+on another untouched ``SE`` pin (``u_req_xbar`` request_q[126]); a third
+run, in the same session with that net's wire destroyed as well, was
+still in its first iteration when this record was written.
+Both pins are loads of the rebuffered ``scan_en`` tree.
 
 .. list-table:: Seventh pass against the fifth, whole ``signoff`` run of the top and own checks on its layout
    :header-rows: 1

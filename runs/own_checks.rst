@@ -371,7 +371,11 @@ the response buffers and the scheduler's credits (``fresh_slot``,
 ``runs/partition_budgets.rst`` and one budget SDC per copy; it fails,
 since the partition's constraints are kinder than the tightest copy in
 eleven limits (Integration notes, Partition boundary budgets). The
-four-state run was not repeated.
+four-state run was not repeated. ``make handoff`` then wrote the views of
+both levels from these final databases and signoff parasitics (run at
+e136834)::
+
+    handoff: 24 views from e136834360bcb738cb7001485d94cba3e3c91318
 
 Not checked
 -----------
