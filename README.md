@@ -53,7 +53,7 @@ Closed: the partition is signed off. Rebuilt at its new side of 105.84 um at b3e
 
 The partition now takes the side of 105.84 um that 54% starting utilization gives (53.9%, 11,202 um2 against the specification's 11,203), and its clock tree builder runs with a fanout limit of 10, which took its register skew from 69.5 to 57.8 ps. Built so at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks. The fifth top pass was built on the partition of 4396632, which differs only in its slew margin and whose run failed electrical on one net; the seventh pass is built on b3e9a95, and its levels check passes.
 
-Open at the top: the top is not signed off. Its seventh pass (runs/htb_top_closure.rst) is the first with every repair on the global routes: the held clock route runs in a stage of its own, after which slew, setup and hold repair at global route finished in one session (setup -150.9 to -85.8 ps, hold -91.6 to -1.2 ps, slew misses 508 to 63, 91 tracks of overflow), where all four runs of the sixth pass had stopped the tool in the router's pin access update in a session that had run the held route. The detailed route ended at 1 violation (4,226 in the fifth pass), LVS is clean, and the tap spread passes on extraction (17.2 ps SS, 14.2 ps FF). Open: setup -0.146 ns and hold -0.034 ns at FF, 173 slew misses, port skew 140.6 ps and clock slew 305 ps, 9 routing violations and 2 DRC markers beside held H-tree nets at spine taps, IR 4.13% / 4.20% (grid unchanged), and flat insertion 781.8 ps and skew 248.3 ps. Most of the clock and slack misses follow the spine's own trees below the taps, which on extraction run up to 170 ps later than on the clock stage's estimates, because they are routed as signals through the spine. The ECO has not run on the seventh pass: its global route returned without routing on the routed database. Every miss stands in `signoff/pending` with its figure and cause. `make signoff` has not been run end to end in one go.
+Open at the top: the top is not signed off. Its seventh pass (runs/htb_top_closure.rst) is the first with every repair on the global routes: the held clock route runs in a stage of its own, after which slew, setup and hold repair at global route finished in one session (setup -150.9 to -85.8 ps, hold -91.6 to -1.2 ps, slew misses 508 to 63, 91 tracks of overflow), where all four runs of the sixth pass had stopped the tool in the router's pin access update in a session that had run the held route. The detailed route ended at 1 violation (4,226 in the fifth pass), LVS is clean, and the tap spread passes on extraction (17.2 ps SS, 14.2 ps FF). Open: setup -0.146 ns and hold -0.034 ns at FF, 173 slew misses, port skew 140.6 ps and clock slew 305 ps, 9 routing violations and 2 DRC markers beside held H-tree nets at spine taps, IR 4.13% / 4.20% (grid unchanged), and flat insertion 781.8 ps and skew 248.3 ps. Most of the clock and slack misses follow the spine's own trees below the taps, which on extraction run up to 170 ps later than on the clock stage's estimates; they are routed as signals through the spine, and the clock stage sized and padded them on placement estimates. The ECO has not run on the seventh pass: its global route returned without routing on the routed database. Every miss stands in `signoff/pending` with its figure and cause. `make signoff` has not been run end to end in one go.
 
 The next pass takes M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87% on the sixth pass's placement), a port buffer on scan_out[41] (the hclk chain's output, driven by its last flop directly from placement on), and the spine trees timed and padded on global-route parasitics.
 
