@@ -758,9 +758,14 @@ iteration) and stopped with DRT-1231 (a pin without access point) on the
 ``SE`` pin of an untouched order-FIFO flop; run again in a new session
 with that scan-enable net's wire destroyed too, it stopped the same way
 on another untouched ``SE`` pin (``u_req_xbar`` request_q[126]); a third
-run, in the same session with that net's wire destroyed as well, was
-still in its first iteration when this record was written.
-Both pins are loads of the rebuffered ``scan_en`` tree.
+run, in the same session with that net's wire destroyed as well, reached
+90% of its first iteration (385 violations) and stopped again on a third
+(``u_rsp_xbar`` chain_slot[55]). All three pins are loads of the
+rebuffered ``scan_en`` tree, each on a different leaf net, and each run
+costs about 12 minutes at 6 threads, so the next attempt destroys the
+wires of every ``scan_en`` leaf net before the first route instead of
+one net a run. A fourth run had started and not finished when this
+record was written.
 
 .. list-table:: Seventh pass against the fifth, whole ``signoff`` run of the top and own checks on its layout
    :header-rows: 1
