@@ -195,6 +195,44 @@ the ``signoff`` IR check as its feed points. The chip's power bumps must
 land on those positions. The block's drop limit counts from there down to
 its cells, and any drop above M9 belongs to the chip.
 
+Figures of the current layout
+-----------------------------
+
+From the seventh pass's layout (top flow of a5a3fb5, partition of
+b3e9a95), which is not signed off; each figure names its run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - ``clk`` insertion from the pin, all registers, extracted
+     - 524.2 to 781.8 ps at SS, 347.0 to 557.9 ps at FF (limit 600)
+     - flat timing and tap report on the signoff layout, b229ad2
+   * - skew over both levels
+     - 248.3 ps at SS, 205.9 ps at FF (limit 100)
+     - flat timing, b229ad2
+   * - H-tree tap spread
+     - 17.2 ps at SS, 14.2 ps at FF (limit 20)
+     - tap report, b229ad2
+   * - ``hclk`` insertion
+     - 101.7 to 107.6 ps at SS, 56.7 to 62.6 ps at FF, 122 registers
+     - tap report, b229ad2
+   * - power at TT, sustained workload
+     - 492.2 mW, each partition counted with the 58.3 mW of its own run
+     - top ``signoff`` run recorded at 5dd853e
+   * - static IR drop in the block (its share 2%)
+     - VDD 4.13%, VSS 4.20%
+     - same run
+   * - scan
+     - 42 chains, 45,730 scan flops, each shifts
+     - scan shift, 5dd853e
+
+The insertion and skew above exceed the limits the engines are matched
+to; they are set by the spine's own trees (Inside the block), and are
+open.
+
 Partition boundary budgets
 --------------------------
 
