@@ -230,7 +230,7 @@ b3e9a95), which is not signed off; each figure names its run:
      - scan shift, 5dd853e
 
 The insertion and skew above exceed the limits the engines are matched
-to; they are set by the spine's own trees (Inside the block), and are
+to; they are set by the spine's own trees below their taps (Top closure trials and passes, Seventh pass), and are
 open.
 
 Partition boundary budgets

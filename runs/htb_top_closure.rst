@@ -1,5 +1,5 @@
-Closure trials and the fifth pass
-=================================
+Top closure trials and passes
+=============================
 
 The fourth pass (runs/htb_top_route.rst, section Fourth pass) left the top
 open in slack, clocks, electrical, routing, drc, lvs and ir. Its databases
