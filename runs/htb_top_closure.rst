@@ -764,8 +764,40 @@ run, in the same session with that net's wire destroyed as well, reached
 rebuffered ``scan_en`` tree, each on a different leaf net, and each run
 costs about 12 minutes at 6 threads, so the next attempt destroys the
 wires of every ``scan_en`` leaf net before the first route instead of
-one net a run. A fourth run had started and not finished when this
-record was written.
+one net a run.
+
+That fourth run (12 threads) destroyed the wires of all 172 nets that
+reach a scan-enable pin together with the three nets beside held H-tree
+nets, and met no DRT-1231. The router then went over the whole die:
+
+.. list-table:: Routing ECO trial, all scan-enable nets rerouted, violations after each iteration
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 6,635
+     - 952
+     - 500
+     - 198
+     - 118
+     - 89
+     - 73
+
+Iteration 6 alone took about 25 minutes (peak 17.1 GB), and the run had
+not finished its nine iterations when this record was written, so it
+has no database, final stage or signoff figure. It shows that a routing
+ECO on this database can proceed once the scan-enable nets are rerouted
+with it, but that rerouting 172 nets across the spine costs more than the
+9 violations it aims at; a stage for the next pass destroys only the
+nets that a check names, and the scan-enable leaf nets that lie in
+their neighbourhood.
 
 .. list-table:: Seventh pass against the fifth, whole ``signoff`` run of the top and own checks on its layout
    :header-rows: 1
