@@ -781,6 +781,7 @@ nets, and met no DRT-1231. The router then went over the whole die:
      - 4
      - 5
      - 6
+     - 7
    * - violations
      - 6,635
      - 952
@@ -789,9 +790,12 @@ nets, and met no DRT-1231. The router then went over the whole die:
      - 118
      - 89
      - 73
+     - 73
 
-Iteration 6 alone took about 25 minutes (peak 17.1 GB), and the run had
-not finished its nine iterations when this record was written, so it
+Iterations 6 and 7 took about 25 minutes each (peak 17.1 GB), and the
+count stood at 73 after iteration 7, eight times the 9 violations that the
+trial aimed at; the run had not finished its last iteration when this
+record was written, so it
 has no database, final stage or signoff figure. It shows that a routing
 ECO on this database can proceed once the scan-enable nets are rerouted
 with it, but that rerouting 172 nets across the spine costs more than the
