@@ -388,8 +388,15 @@ set tree_names [join [lmap net $tree_nets {$net getName}] " "]
 set clock_period [get_property [get_clocks clk] period]
 delete_clock [get_clocks clk]
 create_clock -name spine_tree -period $clock_period [get_pins {spine_tap_*/Y spine_free_*/Y}]
+# A buffer every 60 um of branch. In the seventh pass the builder left single nets of 160 to 220 um
+# between a tap's buffers, which the router laid 270 to 344 um long over M2 to M7 through the spine
+# (routed length 1.27 times the half perimeter at the median of the 503 tree nets over 20 um), and
+# those nets set the trees' 189 to 420 ps below the taps on extraction against 155 to 248 ps on these
+# estimates (runs/htb_top_closure.rst, Seventh pass). Their wire delay grows with the square of the
+# length, which the placement estimate, taking the net straight, reads short.
 clock_tree_synthesis -clk_nets $tree_names -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -sink_clustering_max_diameter 30 -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+  -sink_clustering_max_diameter 30 -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -distance_between_buffers 60
 delete_clock [get_clocks spine_tree]
 create_clock -name clk -period $clock_period [get_ports clk]
 set_propagated_clock [all_clocks]
@@ -741,6 +748,36 @@ source $::env(TOP_SDC)
 # scan_en_tree with its 9,142 pins unbuffered).
 unset_case_analysis [get_ports scan_en]
 [$block findInst scan_en_buffer] setDoNotTouch 0
+
+# Every output port is driven by a buffer of its own. The chain stitching at placement ends the hclk
+# chain on scan_out[41] straight from its last flop, which also feeds logic, so that port had none in
+# the seventh pass (the electrical check's port buffers).
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [pin_centre [lindex [$bterm getBPins] 0]] x y
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] port_buffer_$name]
+  place_near $inst $x $y
+  $inst setSourceType TIMING
+  set port_net [odb::dbNet_create $block port_buffer_${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $port_net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  incr port_buffers
+  puts "htree: [$bterm getName] driven by [$inst getName]"
+}
+puts "htree: $port_buffers output ports given a buffer"
 estimate_parasitics -placement
 
 # Repaired without margin on these estimates, the fifth pass's routed top had 1,454 pins over the slew
