@@ -162,7 +162,7 @@ top-taps:
 
 # routing to M7: the held clock nets alone in a session of their own, then the global route
 $(TOP_RESULTS)/5_0_held.odb: $(TOP_RESULTS)/4_cts.odb \
-  $(call content_stamp,$(TOP_STAMPS)/5_0_held,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/held_route.tcl $(TOP_HOOKS)/htree_hold.tcl)
+  $(call content_stamp,$(TOP_STAMPS)/5_0_held,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/held_route.tcl $(TOP_HOOKS)/htree_hold.tcl $(TOP_HOOKS)/held_wires.tcl)
 	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/held_route.tcl RUN_LOG_NAME_STEM=5_0_held
 	test -s $@
 
@@ -171,7 +171,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_held.odb \
 	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $@
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(TOP_STAMPS)/5_2_route,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_HOOKS)/routed.tcl $(TOP_HOOKS)/detail_held.tcl)
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(TOP_STAMPS)/5_2_route,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_HOOKS)/routed.tcl $(TOP_HOOKS)/detail_held.tcl $(TOP_HOOKS)/held_wires.tcl)
 	$(TOP_ORFS) do-5_2_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
@@ -183,7 +183,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
 TOP_ECO ?= 1
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb \
-  $(call content_stamp,$(TOP_STAMPS)/5_4_eco,$(TOP_HOOKS)/eco.tcl $(CURDIR)/flow/lib/net_names.tcl $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_SDC))
+  $(call content_stamp,$(TOP_STAMPS)/5_4_eco,$(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/held_wires.tcl $(TOP_HOOKS)/detail_held.tcl $(CURDIR)/flow/lib/net_names.tcl $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_SDC))
 ifeq ($(TOP_ECO),0)
 	cp $(TOP_RESULTS)/5_route.odb $@
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco.sdc

@@ -22,11 +22,16 @@ source $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# Extracted parasitics for every routed net. The placement estimate is taken first, so that the
+# repairs estimate each net that they create or change on placement, while every other net keeps its
+# extracted parasitics. (The global route below routes no net of the routed database, so an estimate
+# from it stops with EST-0005; runs/htb_top_closure.rst, Seventh pass.)
 proc eco_parasitics {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
+  estimate_parasitics -placement
   # the kit has one set of RC rules for both corners; each corner reads the file, since one read leaves
   # the fast corner's hold a few ps off
   foreach corner $::env(CORNERS) {
@@ -43,23 +48,15 @@ proc eco_report {label} {
   puts "eco: $label slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-proc eco_wired_nets {} {
-  set wired 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      incr wired
-    }
-  }
-  return $wired
-}
-
 eco_parasitics 5_4_eco_before
 eco_report before
 
-# The repairs judge nets by global routes. With the extracted parasitics alone, repair_timing had no
-# estimate for a new net and spent 15 minutes on one setup pass without a move, and incremental global
-# routing on the routed database alone stops at the first edit (GRT-0703), so the stage routes globally
-# once before it opens the incremental routing.
+# the held clock nets become special wires again, so that the detailed router leaves them as routed
+source [file join [file dirname [info script]] held_wires.tcl]
+set held [held_clock_nets $block]
+hold_wires $held
+puts "eco: [llength $held] clock nets held"
+
 remove_fillers
 
 # what each cell is and where it stands before the repair
@@ -67,37 +64,25 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-puts "eco: [eco_wired_nets] nets with wires before the repair"
 
+# The repairs' edits call the global router back, which stops the tool (segmentation fault in
+# addDirtyNet under swapMaster) until the router has run once in the session. On the routed database
+# it routes no net, since every net has its wire; the incremental route then takes the nets that the
+# repairs change.
 spine_taps_off 1
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 spine_taps_off 0
-estimate_parasitics -global_routing
 global_route -start_incremental
-puts "eco: [eco_wired_nets] nets with wires after the global route"
 
-# The placement stage's remove_buffers takes out the scan_en buffer of the floorplan, and repair_design
-# leaves a net that a port drives, so a scan_en that reaches the SE pins itself gets its buffer again.
-set scan_port_net [[$block findBTerm scan_en] getNet]
-if {[llength [$scan_port_net getITerms]] > 1} {
-  set scan_pin [lindex [[$block findBTerm scan_en] getBPins] 0]
-  set scan_box [$scan_pin getBBox]
-  set scan_x [expr {([$scan_box xMin] + [$scan_box xMax]) / 2.0 / [$block getDefUnits]}]
-  set scan_y [expr {([$scan_box yMin] + [$scan_box yMax]) / 2.0 / [$block getDefUnits]}]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$scan_port_net getName] -location [list $scan_x $scan_y] \
-    -buffer_name scan_en_buffer -net_name scan_en_tree
-  set scan_buffer [[lindex [$scan_port_net getITerms] 0] getInst]
-  set scan_tree [[$scan_buffer findITerm Y] getNet]
-  puts "eco: scan_en buffered again by [$scan_buffer getName], [llength [$scan_tree getITerms]] pins on [$scan_tree getName]"
-}
-
-repair_design
-puts "eco: [eco_wired_nets] nets with wires after repair_design"
-# Removing a buffer merges two nets, which incremental global routing could not follow on the routed
-# database (GRT-0013), so the setup repair keeps every buffer.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
-puts "eco: [eco_wired_nets] nets with wires after repair_timing"
+# Setup first by threshold voltage alone: the flavours of a cell share its layout, so a swap needs no
+# new wire. Then hold, whose new buffers are routed below.
+repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
+eco_report "after the threshold voltage swaps"
+# repair_design is left out: once the router has run in the session it builds each net's buffering
+# from the global routes, which the routed database's nets do not have (RSZ-0074 on the seventh pass's
+# database), so slew and capacitance are repaired at global route only.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_report "after hold repair, on placement estimates for the changed nets"
 
 # only the new and resized cells move
 set unchanged {}
@@ -117,15 +102,25 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 
-# every net on a cell that is new, resized or moved is routed again
+# Every net on a cell that is new, moved or changed in size is routed again; a cell that changed only
+# its threshold voltage keeps its footprint and its wires.
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
+}
 set touched [dict create]
 set added 0
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq $now} {
+    set was [dict get $before $name]
+    if {$was eq $now} {
+      continue
+    }
+    if {[lrange $was 1 end] eq [lrange $now 1 end] && [footprint [lindex $was 0]] eq [footprint [lindex $now 0]]} {
+      incr swapped
       continue
     }
     incr changed
@@ -145,42 +140,66 @@ dict for {name inst_before} $before {
     incr removed
   }
 }
-# The incremental global route has already taken the wires off each net that it routed again during
-# the repairs, so most touched nets arrive here without wires (the fourth pass destroyed none here).
 set destroyed 0
 dict for {name net} $touched {
+  if {[$net isSpecial]} {
+    error "eco: held clock net $name changed"
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: $added cells added, $changed resized or moved, $removed removed; [dict size $touched] nets touched, wires of $destroyed destroyed here"
+puts "eco: $added cells added, $changed moved or resized, $swapped swapped in threshold voltage only, $removed removed; [dict size $touched] nets touched, wires of $destroyed destroyed"
 
+spine_taps_off 1
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+spine_taps_off 0
 
-# nets left without wires for the detailed router
 set unrouted 0
-set untouched 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  incr unrouted
-  if {![dict exists $touched [$net getName]]} {
-    incr untouched
+  if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unrouted
   }
 }
-puts "eco: $unrouted nets without wires go to the detailed router, $untouched of them not on a changed cell"
+puts "eco: $unrouted nets without wires"
+if {$unrouted} {
+  # The held nets' M4 pads get their blockage rings as in the route stage, and the router runs.
+  source [file join [file dirname [info script]] detail_held.tcl]
+  set_thread_count $::env(NUM_CORES)
 
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  # On the seventh pass's routed database the router stopped three times with DRT-1231 (a pin without
+  # access point), each time on a pin of an untouched net (runs/htb_top_closure.rst, Seventh pass). The
+  # wire of that pin's net is then destroyed too and the route runs again, up to three times.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -verbose 1} message]} {
+      break
+    }
+    puts "eco: detailed route attempt $attempt stopped: $message"
+    set log [open $::env(LOG_DIR)/5_4_eco.log]
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$attempt >= 4 || ![llength $pins]} {
+      error "eco: detailed route stopped: $message"
+    }
+    set iterm [$block findITerm [lindex $pins end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      error "eco: detailed route stopped on [lindex $pins end], whose net cannot be routed again"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: wire of [[$iterm getNet] getName] destroyed for [lindex $pins end]"
+  }
+}
 
+puts "eco: [release_wires $block] held nets get their wires back"
 filler_placement $::env(FILL_CELLS)
 global_connect
 deleteRoutingObstructions

@@ -1,14 +1,8 @@
 # The port net, the trunk and the H-tree are routed alone, before any other net, and held as special
 # wires, so that the routers neither detour nor reroute them. In the fourth pass the global router took
 # the root net over the north partitions (530 um for 232) because M6 along the spine was full.
-set held {}
-set port_net [[$block findBTerm clk] getNet]
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$net eq $port_net || ($driver ne "NULL" && [string match htree_* [[$driver getInst] getName]])} {
-    lappend held $net
-  }
-}
+source [file join [file dirname [info script]] held_wires.tcl]
+set held [held_clock_nets $block]
 
 # every other net is set aside while the held nets are routed
 set others {}
@@ -24,28 +18,7 @@ detailed_route -droute_end_iter 10
 
 # Each held net's wire is detached and kept, and its shapes become special wires. routed.tcl attaches
 # the wire again after detailed routing, since extraction reads no special wire of a signal net.
-foreach net $held {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set item [$shape cget -shape]
-      if {[$item isVia]} {
-        set point [$shape cget -point]
-        odb::dbSBox_create $swire [$item getTechVia] [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $swire [$item getTechLayer] [$item xMin] [$item yMin] [$item xMax] [$item yMax] NONE
-      }
-    }
-  }
-  odb::dbIntProperty_create $net held_wire [$wire getId]
-  $wire detach
-  $net setSpecial
-}
+hold_wires $held
 foreach net $others {
   $net clearSpecial
 }

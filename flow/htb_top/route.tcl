@@ -26,6 +26,51 @@ foreach net [$block getNets] {
 }
 puts "route: $retyped clock nets below the H-tree taps routed as signals"
 
+# Except the long inner nets of the spine trees. In the seventh pass the builder left nets of 160 to
+# 220 um between a tree's first and second buffer levels, which the router laid 270 to 344 um long over
+# M2 to M7 through the spine; with their second-level buffers' slow input slew they set the trees' 189
+# to 420 ps below the taps on extraction against 155 to 248 ps on the clock stage's estimates
+# (runs/htb_top_closure.rst, Seventh pass), and the builder's own spacing of buffers leaves them whole.
+# A tree net whose pins span more than 60 um is a clock net again, and the router keeps such a net to
+# M6 and M7 unless it clocks a register itself (a leaf net stays on the signal layers).
+set spine_long 60.0
+set queue {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spine_(tap|free)_[0-9]+$} [$inst getName]]} {
+    lappend queue [[$inst findITerm Y] getNet]
+  }
+}
+set tree_nets [dict create]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [dict exists $tree_nets [$net getName]]} {
+    continue
+  }
+  dict set tree_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "INPUT" && ([string match BUF* [$master getName]]
+        || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"))} {
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && $output ne ""} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+set clock_long 0
+dict for {name net} $tree_nets {
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set span [expr {([tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]) / double($dbu)}]
+  if {$span > $spine_long} {
+    $net setSigType CLOCK
+    incr clock_long
+  }
+}
+puts "route: $clock_long of [dict size $tree_nets] spine tree nets span more than $spine_long um and are clock nets"
+
 # The spine trees in the clock network had all their inner nets on M6 and M7 and left 790 tracks of M7
 # overflow along the channels. The hclk tree stays a clock net, since it has no tap.
 proc spine_taps_off {off} {
