@@ -22,21 +22,16 @@ source $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics for every routed net. The placement estimate is taken first, so that the
-# repairs estimate each net that they create or change on placement, while every other net keeps its
-# extracted parasitics. (The global route below routes no net of the routed database, so an estimate
-# from it stops with EST-0005; runs/htb_top_closure.rst, Seventh pass.)
-proc eco_parasitics {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  estimate_parasitics -placement
-  # the kit has one set of RC rules for both corners; each corner reads the file, since one read leaves
-  # the fast corner's hold a few ps off
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# Extracted parasitics for every routed net, from a session of their own (eco_extract.tcl). The
+# placement estimate is taken first, so that the repairs estimate each net that they create or change
+# on placement, while every other net keeps its extracted parasitics. (The global route below routes
+# no net of the routed database, so an estimate from it stops with EST-0005; runs/htb_top_closure.rst,
+# Seventh pass.)
+estimate_parasitics -placement
+# the kit has one set of RC rules for both corners; each corner reads the file, since one read leaves the
+# fast corner's hold a few ps off
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
 proc eco_report {label} {
@@ -48,7 +43,6 @@ proc eco_report {label} {
   puts "eco: $label slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-eco_parasitics 5_4_eco_before
 eco_report before
 
 # the held clock nets become special wires again, so that the detailed router leaves them as routed
@@ -56,8 +50,6 @@ source [file join [file dirname [info script]] held_wires.tcl]
 set held [held_clock_nets $block]
 hold_wires $held
 puts "eco: [llength $held] clock nets held"
-
-remove_fillers
 
 # what each cell is and where it stands before the repair
 set before [dict create]
@@ -81,6 +73,54 @@ eco_report "after the threshold voltage swaps"
 # repair_design is left out: once the router has run in the session it builds each net's buffering
 # from the global routes, which the routed database's nets do not have (RSZ-0074 on the seventh pass's
 # database), so slew and capacitance are repaired at global route only.
+
+# a cell that changed only its threshold voltage keeps its footprint and its wires
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
+}
+
+# Hold buffers in the ECO need a detailed route of their nets, which has not yet run to its end on this
+# top (DRT-1231 on untouched scan-enable pins, four times in two passes), so the stage repairs hold
+# only where this switch is set.
+set eco_hold 0
+if {!$eco_hold} {
+  # Threshold voltage swaps only, and the routed wires stay as they are: the incremental global route is
+  # not ended, since it takes the wires off every net of a swapped cell, and the detailed route of those
+  # nets stopped with DRT-1231 on an untouched pin (runs/htb_top_closure.rst, Eighth pass).
+  # The swap move also takes cells of another layout with the same width (a hold cell HB4xp67_R became
+  # BUFx4_SL on the seventh pass's database); such a cell gets its own master back.
+  set swapped 0
+  set restored 0
+  foreach inst [$block getInsts] {
+    set was [dict get $before [$inst getName]]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$was eq $now} {
+      continue
+    }
+    if {[lrange $was 1 end] ne [lrange $now 1 end]} {
+      error "eco: [$inst getName] moved ($was to $now)"
+    }
+    if {[footprint [lindex $was 0]] ne [footprint [lindex $now 0]]} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $was 0]]
+      incr restored
+      continue
+    }
+    incr swapped
+  }
+  puts "eco: $restored cells given their own master back"
+  eco_report "after the threshold voltage swaps alone"
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    error "eco: the threshold voltage swaps changed the number of cells"
+  }
+  puts "eco: $swapped cells swapped in threshold voltage, no wire changed; hold is left to the global route stage"
+  puts "eco: [release_wires $block] held nets get their wires back"
+  deleteRoutingObstructions
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_repaired.sdc
+  exit
+}
+
+remove_fillers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_report "after hold repair, on placement estimates for the changed nets"
 
@@ -102,11 +142,7 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 
-# Every net on a cell that is new, moved or changed in size is routed again; a cell that changed only
-# its threshold voltage keeps its footprint and its wires.
-proc footprint {master_name} {
-  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
-}
+# Every net on a cell that is new, moved or changed in size is routed again.
 set touched [dict create]
 set added 0
 set changed 0
@@ -151,6 +187,13 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells "[$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+puts "eco: first new cells: [lrange $new_cells 0 9]"
 puts "eco: $added cells added, $changed moved or resized, $swapped swapped in threshold voltage only, $removed removed; [dict size $touched] nets touched, wires of $destroyed destroyed"
 
 spine_taps_off 1
@@ -158,54 +201,13 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 spine_taps_off 0
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    incr unrouted
-  }
-}
-puts "eco: $unrouted nets without wires"
-if {$unrouted} {
-  # The held nets' M4 pads get their blockage rings as in the route stage, and the router runs.
-  source [file join [file dirname [info script]] detail_held.tcl]
-  set_thread_count $::env(NUM_CORES)
-
-  # On the seventh pass's routed database the router stopped three times with DRT-1231 (a pin without
-  # access point), each time on a pin of an untouched net (runs/htb_top_closure.rst, Seventh pass). The
-  # wire of that pin's net is then destroyed too and the route runs again, up to three times.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -verbose 1} message]} {
-      break
-    }
-    puts "eco: detailed route attempt $attempt stopped: $message"
-    set log [open $::env(LOG_DIR)/5_4_eco.log]
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {$attempt >= 4 || ![llength $pins]} {
-      error "eco: detailed route stopped: $message"
-    }
-    set iterm [$block findITerm [lindex $pins end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
-      error "eco: detailed route stopped on [lindex $pins end], whose net cannot be routed again"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: wire of [[$iterm getNet] getName] destroyed for [lindex $pins end]"
-  }
-}
-
 puts "eco: [release_wires $block] held nets get their wires back"
 filler_placement $::env(FILL_CELLS)
 global_connect
 deleteRoutingObstructions
 
-eco_parasitics 5_4_eco_after
-eco_report after
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+# The changed nets are routed in a session of their own (eco_route.tcl): in this session, after the
+# global router and the repairs, the detailed router reported 2.8 million violations at 40% of its first
+# iteration on the seventh pass's database, where a session that only routes read 6,635 after its first.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_repaired.sdc
