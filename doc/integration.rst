@@ -198,8 +198,8 @@ its cells, and any drop above M9 belongs to the chip.
 Figures of the current layout
 -----------------------------
 
-From the seventh pass's layout (top flow of a5a3fb5, partition of
-b3e9a95), which is not signed off; each figure names its run:
+From the eighth pass's layout (top flow of 2382f5b with its ECO, partition
+of b3e9a95), which is not signed off; each figure names its run:
 
 .. list-table::
    :header-rows: 1
@@ -208,30 +208,31 @@ b3e9a95), which is not signed off; each figure names its run:
      - value
      - run
    * - ``clk`` insertion from the pin, all registers, extracted
-     - 524.2 to 781.8 ps at SS, 347.0 to 557.9 ps at FF (limit 600)
-     - flat timing and tap report on the signoff layout, b229ad2
+     - 527.6 to 675.7 ps at SS, 344.5 to 482.4 ps at FF (limit 600)
+     - flat timing on the signoff layout, 2382f5b
    * - skew over both levels
-     - 248.3 ps at SS, 205.9 ps at FF (limit 100)
-     - flat timing, b229ad2
+     - 148.1 ps at SS, 137.9 ps at FF (limit 100)
+     - flat timing, 2382f5b
    * - H-tree tap spread
-     - 17.2 ps at SS, 14.2 ps at FF (limit 20)
-     - tap report, b229ad2
+     - 19.8 ps at SS, 16.6 ps at FF (limit 20)
+     - tap report on extraction, 2382f5b
    * - ``hclk`` insertion
-     - 101.7 to 107.6 ps at SS, 56.7 to 62.6 ps at FF, 122 registers
-     - tap report, b229ad2
+     - 101.4 to 107.2 ps at SS, 56.5 to 62.5 ps at FF, 122 registers
+     - tap report, 2382f5b
    * - power at TT, sustained workload
-     - 492.2 mW, each partition counted with the 58.3 mW of its own run
-     - top ``signoff`` run recorded at 5dd853e
+     - 492.1 mW, each partition counted with the 58.3 mW of its own run
+     - top ``signoff`` run at 2382f5b
    * - static IR drop in the block (its share 2%)
      - VDD 4.13%, VSS 4.20%
      - same run
    * - scan
      - 42 chains, 45,730 scan flops, each shifts
-     - scan shift, 5dd853e
+     - scan shift, a4e0821 on the eighth pass's layout
 
 The insertion and skew above exceed the limits the engines are matched
-to; they are set by the spine's own trees below their taps (Top closure trials and passes, Seventh pass), and are
-open.
+to; they are set by the spine's own trees below their taps, which run up
+to 77 ps later on extraction than on the clock stage's estimates (Top
+closure trials and passes, Eighth pass), and are open.
 
 Partition boundary budgets
 --------------------------
@@ -240,7 +241,7 @@ Each partition copy sees its own boundary timing. ``make partition-budgets``
 reads the flat timing at SS of the routed top and writes, for each copy, the
 arrival at each input pin group and the required time at each output pin
 group, relative to that copy's clock arrival, as one budget SDC per copy.
-On the seventh pass's signoff layout (flat timing at SS run at b229ad2) the
+On the eighth pass's signoff layout (flat timing at SS run at 2382f5b) the
 tightest copy of each group reads (ps; "partition" is the partition's own
 ``func`` constraint):
 
@@ -255,92 +256,93 @@ tightest copy of each group reads (ps; "partition" is the partition's own
      - partition min
    * - ``host_req_*``
      - input
-     - 575.2 (u_port4)
+     - 576.2 (u_port1)
      - 470
-     - -20.1 (u_port2)
+     - -26.2 (u_port2)
      - 0
    * - ``host_req_*``
      - output
-     - 439.0 (u_port3)
+     - 452.6 (u_port3)
      - 470
-     - 73.8 (u_port4)
+     - 82.2 (u_port4)
      - 0
    * - ``host_rsp_*``
      - input
-     - 534.3 (u_port5)
+     - 541.6 (u_port5)
      - 470
-     - 9.6 (u_port3)
+     - 3.4 (u_port3)
      - 0
    * - ``host_rsp_*``
      - output
-     - 581.5 (u_port3)
+     - 528.6 (u_port2)
      - 470
-     - 78.5 (u_port4)
+     - 81.9 (u_port4)
      - 0
    * - ``disp_*``
      - input
-     - 389.8 (u_port7)
+     - 395.9 (u_port7)
      - 706
-     - 43.5 (u_port4)
+     - 43.1 (u_port0)
      - 30
    * - ``disp_*``
      - output
-     - 760.6 (u_port0)
+     - 627.7 (u_port4)
      - 600
-     - 8.8 (u_port1)
+     - 5.5 (u_port6)
      - 0
    * - ``rsp_*``
      - input
-     - 1162.0 (u_port4)
+     - 1067.4 (u_port0)
      - 706
-     - 126.4 (u_port7)
+     - 116.2 (u_port7)
      - 30
    * - ``rsp_head_slot``
      - output
-     - 1059.9 (u_port4)
+     - 985.4 (u_port0)
      - 600
-     - 158.1 (u_port3)
+     - 162.6 (u_port7)
      - 0
    * - ``cfg_*``
      - input
-     - 657.0 (u_port7)
+     - 696.2 (u_port7)
      - 706
-     - 11.4 (u_port0)
+     - 6.0 (u_port0)
      - 30
    * - ``cfg_*``
      - output
-     - 747.5 (u_port7)
+     - 730.8 (u_port7)
      - 600
-     - 68.9 (u_port5)
+     - 81.4 (u_port5)
      - 0
    * - ``rst_n``
      - input
-     - 807.9 (u_port3)
+     - 798.1 (u_port3)
      - 706
-     - 276.7 (u_port0)
+     - 267.4 (u_port0)
      - 30
    * - scan
      - input
-     - 4490.7 (u_port7)
+     - 4503.5 (u_port7)
      - 5000
-     - 17.0 (u_port0)
+     - 14.6 (u_port0)
      - 30
    * - scan
      - output
-     - 4426.3 (u_port3)
+     - 4430.9 (u_port7)
      - 5000
-     - 185.8 (u_port0)
+     - 193.9 (u_port0)
      - 0
 
 Open: the partition's constraints are kinder than the tightest copy in
 eleven of these limits, so the script fails. The largest gaps, the ``rsp``
-inputs (1,162 ps against 706) and ``rsp_head_slot`` outputs, lie on the
-response path across the spine, which the top still misses (flat setup
--165.4 ps at SS); the host groups' gaps (up to 111 ps) have not been
-traced path by path. The partition has not been tightened and signed
-off again on these figures: they come from a top that misses setup on the
-same paths, and a partition constrained to them could not close (the
-``rsp`` input would leave 14 ps of the period).
+inputs (1,067.4 ps against 706; 1,162.0 in the seventh pass) and
+``rsp_head_slot`` outputs, lie on the response path across the spine,
+which the top still misses (flat setup -118.8 ps at SS); the host groups'
+gaps (up to 106 ps) have not been traced path by path. The partition has
+not been tightened and signed off again on these figures: they come from
+a top that misses setup on the same paths, and a partition constrained to
+them could not close (the ``rsp`` input would leave 109 ps of the
+period).
 
 Scan ports
 ----------

@@ -875,3 +875,253 @@ selection and to ``u_port0/rsp_data``), launched by spine registers that
 are themselves late; the hold misses are engine response inputs with
 zero minimum input delay into response buffer registers clocked 520 ps
 or more after the pin. Both follow the spine trees' lateness.
+
+Eighth pass
+-----------
+
+The eighth pass starts from the seventh pass's placement (partition of
+b3e9a95, 8 threads) with the clock stage of 0bd5498, the routing
+stages of c37e89d and the ECO stage of 2382f5b. Its changes aim at the causes that the seventh pass
+left: the spine trees' long nets, the M4 misses beside held pads, and the
+missing port buffer.
+
+Spine-tree nets on the seventh pass's routed layout (own script over the
+final database, every net below the spine taps): 1,771 nets, 39.0 mm of
+wire against 27.2 mm of half perimeter, 19.1 mm of it on M3 and 7.6 mm on
+M2; the routed length was 1.27 times the half perimeter at the median of
+the 503 nets over 20 um. The longest were the nets between a tree's first
+and second buffer levels, 160 to 220 um of half perimeter, routed 270 to
+344 um over M2 to M7 (``clknet_1_0_0_spine_tap_1`` 190.4 um laid 344.0 um;
+``clknet_1_1_0_spine_free_3`` 217.0 um laid 295.7 um, 84 fF, whose second
+level buffers then take 118 to 169 ps from their slow input slew in the
+signoff path of the worst setup miss).
+
+Changes:
+
+- Clock stage: the spine trees are built with a buffer every 60 um of
+  branch (``-distance_between_buffers 60``). It changed nothing that
+  matters: the builder left the same long nets (16 nets over 100 um and
+  66 over 60 um, against 16 and 61 in the seventh pass; 1,042 buffers
+  below the taps against 1,048), since they join second-level buffers to
+  their parent rather than run along a branch. Every output port now has
+  a buffer (``scan_out[41]`` gets ``port_buffer_scan_out_41_``).
+- Routing stages: the 67 spine-tree nets whose pins span more than 60 um
+  are clock nets again, so that the global router keeps the inner ones
+  to M6 and M7 (``route.tcl``).
+- Route stage: a ring of routing blockage two M4 pitches (0.096 um) wide
+  round each of the 28 held M4 pads (``detail_held.tcl``).
+
+Clock stage, on placement estimates (``htree_taps.rpt``): tap spread 19.1
+ps SS and 18.5 ps FF, spine trees below the taps 154.3 to 248.9 ps, spine
+registers 399.5 to 493.9 ps (mean 451.4 ps), insertion 399.5 to 538.2 ps,
+skew over both levels 138.7 ps SS and 107.3 ps FF, worst setup -118.0 ps
+and hold 23.4 ps SS / -7.8 ps FF after the stage's repair; all within a
+few ps of the seventh pass, as the trees are nearly the same.
+
+.. list-table:: Global route stage, eighth pass against the seventh, 8 threads (worst of both corners, global-route parasitics)
+   :header-rows: 1
+
+   * - step
+     - seventh pass setup / hold ps
+     - eighth pass setup / hold ps
+     - eighth pass, what changed
+   * - global route
+     - -150.9 / -91.6 (91 tracks of overflow)
+     - -181.0 / -60.8 (193 tracks: 26/3/37/2/121/4 on M2 to M7)
+     - 499 slew misses found
+   * - ``repair_design``, 20% margins
+     - -145.3 / -89.6
+     - -170.7 / -39.6
+     - 528 buffers in 421 nets, 120 cells resized; 40 slew misses left
+   * - setup repair, 20 ps margin
+     - -71.4 / -89.6
+     - +20.1 / -39.6
+     - 209 cells resized (182 in threshold voltage, 27 up), 8 buffers
+       removed, 1 pin swap
+   * - hold repair, 10 ps margin
+     - -85.8 / -1.2
+     - -40.1 / +9.5
+     - 7 hold buffers, 3 cells resized; 42 slew misses left
+
+The stage took 48 minutes (77 in the seventh pass). The overflow doubled,
+nearly all of it on M6 (121 tracks against 31), where the long spine-tree
+nets now run as clock nets beside the buses along the spine; setup and
+hold after the repairs are both better than in the seventh pass.
+
+Route, ECO and signoff
+~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed route: nine iterations at 8 threads in 66 minutes, 55,252
+violations after the first (57,696 in the seventh pass), then 17,849,
+15,616, 1,358, 262, 54, 11, 11 and 1.
+
+ECO (2382f5b), on the eighth pass's routed database, the flow's own
+extraction read into both corners:
+
+.. list-table:: ECO stage, eighth pass (worst of both corners, flow's extraction)
+   :header-rows: 1
+
+   * - step
+     - setup ps (total)
+     - hold ps
+     - what changed
+   * - routed database
+     - -102.7 (-8,947.6)
+     - +5.3
+     - 166 slew misses
+   * - threshold-voltage swaps, round 1
+     - -59.6 (-351.6)
+     - +5.3
+     - 308 cells swapped on 295 failing endpoints; 9 of them had been
+       taken to another layout and got their master back
+   * - round 2, those 9 held
+     - -14.4 (-35.4)
+     - +5.3
+     - 159 more swaps on 26 endpoints, none to another layout
+   * - swaps made on the routed database (fresh session)
+     - -14.4 (-35.4)
+     - +5.3
+     - 458 cells, every wire kept; 163 slew misses
+
+The ECO's own extraction and ``signoff`` agree here: both read -14.4 ps.
+Its remaining six endpoints are the response buffer's ``fresh_valid`` to
+the crossbar's ``released_port``; a further round was not run, since the
+stage stops after a round that gives no cell its master back.
+
+.. list-table:: Eighth pass against the seventh, whole ``signoff`` run of the top and own checks on its layout
+   :header-rows: 1
+
+   * - figure
+     - seventh pass
+     - eighth pass
+   * - verdict
+     - OPEN, 23 pass, open routing, drc, slack, clocks, electrical, ir
+     - FAIL, 23 pass: routing and drc fail only on their pending rows, under
+       which nothing fails any more (run at 2382f5b); open slack, clocks,
+       electrical, ir. The run with those rows removed, recorded in
+       ``runs/signoff.csv`` at a4e0821: OPEN, 25 pass, open slack,
+       clocks, electrical, ir.
+   * - detailed-route violations (router / routing check)
+     - 1 / 9
+     - 1 / 0 (``router_violations`` 0 in the final database)
+   * - drc markers
+     - 2 (M4.S.2)
+     - 0
+   * - lvs
+     - pass
+     - pass
+   * - setup at SS
+     - -0.146 ns, 366 endpoints
+     - -0.014 ns, 6 endpoints (after 458 threshold-voltage swaps)
+   * - hold at SS / TT / FF
+     - -0.056 / -0.041 / -0.034 ns
+     - +0.020 / +0.011 / +0.005 ns (met)
+   * - slew misses at SS / TT / FF
+     - 173 / 81 / 68 (worst a spine clock leaf, 0.488 ns)
+     - 163 / 61 / 54 (worst ``scan_lockup_36_45/D``, 0.496 ns); port
+       buffers pass
+   * - port skew at SS, clock slew at TT
+     - 140.6 ps on 458 registers, 305 ps on 91 pins
+     - 79.2 ps on 3 registers, 152.1 ps on 78 pins
+   * - clock skew (signoff's figure)
+     - 273.3 ps
+     - 161.3 ps
+   * - static IR drop VDD / VSS (same grid)
+     - 4.13% / 4.20%
+     - 4.13% / 4.20%
+   * - power at TT
+     - 492.2 mW
+     - 492.1 mW
+   * - tap spread, extracted, SS / FF
+     - 17.2 / 14.2 ps
+     - 19.8 / 16.6 ps (passes)
+   * - spine trees below their taps, extracted at SS
+     - 188.9 to 419.7 ps
+     - 191.4 to 325.5 ps (154.3 to 248.9 on the clock stage's estimates)
+   * - flat setup at SS
+     - -165.4 ps
+     - -118.8 ps
+   * - flat hold at SS / FF
+     - -79.2 / -50.1 ps
+     - +20.0 / +2.5 ps (met)
+   * - insertion from the clk pin at SS / FF, flat
+     - 781.8 / 557.9 ps
+     - 675.7 / 482.4 ps
+   * - skew over both levels at SS / FF, flat
+     - 248.3 / 205.9 ps
+     - 148.1 / 137.9 ps
+
+Routing and drc are clean: with the blockage rings round the held M4
+pads, the seventh pass's nine routing misses and two drc markers, all
+beside such pads, are gone, and no new one came. With the spine trees'
+long inner nets routed as clock nets on M6 and M7, the latest tree below
+a tap fell from 419.7 to 325.5 ps on extraction, and with the same pass
+flat skew fell from 248.3 to 148.1 ps, insertion by 106 ps, port skew from
+140.6 to 79.2 ps and clock slew from 305 to 152 ps, and hold is met at
+every corner; the cost is 102 more tracks of global overflow on M6, after
+which the detailed route still ended at one violation. The trees still
+run up to 77 ps later on extraction than on the clock stage's estimates
+(the stage times them with a signal wire's estimate, while their inner
+nets now run on M6 and M7), close to the 75.7 ps by which flat insertion
+misses. Setup misses by 14.4 ps on six endpoints after the
+threshold-voltage ECO. The worst slew misses are a scan lock-up latch's
+input and a data pin; the global route stage's repair left 42 misses on
+its own estimates, and the ECO repairs no slew.
+
+ECO on a routed database
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All trials below ran on copies of the seventh pass's routed database
+(scratch scripts and the stage scripts of the commits named, 3 to 6
+threads); none of their figures comes from ``signoff`` except where said.
+
+- The seventh pass's routing trial, in which the wires of all 172
+  scan-enable nets and of the three nets beside held pads were destroyed,
+  finished its eight iterations after 95 minutes at 12 threads with 13
+  router violations. Its final stage and a ``signoff`` run of routing,
+  lvs, slack and electrical (own folder) read 1 routing violation, a
+  short between VSS and ``net27039`` on M3 at 348.842, 122.580 um, which
+  lvs also fails; the three M4 places beside held pads were gone; slack,
+  hold and slew were unchanged (-0.146 ns setup, no repair in it).
+- The ECO stage as rewritten at c37e89d (one session) stopped the tool
+  in its first threshold-voltage swap (segmentation fault in the global
+  router's ``addDirtyNet`` under ``swapMaster``) until a global route had
+  run in the session; with the global route first (it routes no net of
+  the routed database), ``repair_timing -setup -sequence vt_swap`` took
+  setup from -145.7 to -20.8 ps in 17 minutes (432 cells, 8 endpoints
+  left, total -12.72 to -0.117 ns), with the extracted parasitics read
+  into each corner; ``repair_design`` then stopped with RSZ-0074, since it
+  builds a net's buffering from global routes that the routed nets do not
+  have; hold repair alone took hold from -70.8 to -21.2 ps (261 hold
+  cells). Its detailed route of the changed nets read 843,480 violations
+  at 20% and 2.77 million at 40% of the first iteration.
+- The cause: extraction rewrites the wires of the database that it reads.
+  A detailed route of the routed database after ``extract_parasitics``
+  alone, with two nets' wires destroyed, read 844,327 violations at 20%
+  and 2.33 million at 30%; without extraction the same kind of route read
+  144 at 50% (seventh pass). The stage now extracts in a session of its
+  own that writes only the SPEF (``eco_extract.tcl``).
+- With that, the repair session (threshold voltage, then hold) left 1,792
+  nets without wires (556 on changed cells, the rest taken by the
+  incremental global route), and their detailed route in a session of its
+  own stopped with DRT-1231 on ``u_spine.g_order[1].u_order_fifo.g_row[23]
+  .row[5]`` SE (30% of the first iteration, 8,335 violations), then, with
+  that net's wire destroyed, on ``u_req_xbar`` ``request_q[126]`` SE: the
+  same untouched scan-enable pins, in the same order, as in the seventh
+  pass's trial. The run was stopped there.
+- A session that made only the threshold-voltage swaps (restoring the
+  cells that changed layout) and wrote its database without ending the
+  incremental route still left 1,262 nets without wires (setup -76.0 ps
+  there, since the six restored cells included the hold cell on the worst
+  path): the router's callbacks take a swapped cell's nets' wires in that
+  session. ``swapMaster`` in a fresh session without the router keeps
+  every wire (checked on two cells of the worst path).
+- The stage is therefore three sessions (2382f5b): extraction alone
+  (``eco_extract.tcl``, SPEF only); the swaps chosen by ``repair_timing
+  -setup -sequence vt_swap`` on those parasitics, with any cell that the
+  move takes to another layout of the same width given its master back
+  and held for the next of up to three rounds, written as a list
+  (``eco.tcl``); and the list made on the routed database in a fresh
+  session that checks that no net loses its wire (``eco_apply.tcl``).
+  Hold buffers and slew repair stay with the global route stage; the
+  ECO's detailed route of new cells is open (``tool:`` row).

@@ -377,6 +377,36 @@ e136834)::
 
     handoff: 24 views from e136834360bcb738cb7001485d94cba3e3c91318
 
+Eighth pass
+-----------
+
+On the eighth pass's signoff layout (``build/signoff/htb_top`` of the run
+at 2382f5b, with the partition's signoff layout of b3e9a95), run at
+2382f5b and a4e0821::
+
+    flat_timing: slow setup WNS -118.8 ps TNS -5612.2 ps, hold WNS 20.0 ps TNS 0.0 ps
+    flat_timing: slow insertion delay 675.7 ps, skew 148.1 ps over both levels
+    flat_timing: fast setup WNS 142.3 ps TNS 0.0 ps, hold WNS 2.5 ps TNS 0.0 ps
+    flat_timing: fast insertion delay 482.4 ps, skew 137.9 ps over both levels
+    flat_timing: shift_slow setup WNS 841.6 ps TNS 0.0 ps, hold WNS 20.0 ps TNS 0.0 ps
+    flat_timing: shift_fast setup WNS 1013.4 ps TNS 0.0 ps, hold WNS 2.5 ps TNS 0.0 ps
+    tap arrival spread: 19.8 ps (limit 20)        (slow, SS.spef)
+    tap arrival spread: 16.6 ps (limit 20)        (fast, FF.spef)
+    scan_shift: PASS htb_top, 42 chains hold all 45730 scan flops
+    targets: htb_top hold_buffers 3.92% of cell area (4453 buffers, 327.6 um2) (limit under 10%)
+    targets: htb_top slvt 9.5% of cells (5289 of 55704) (limit at most 25%)
+    targets: PASS htb_top
+
+Hold now passes in every flat run, in both modes and at both corners, and
+the shift rows leave ``signoff/pending``; flat setup at SS, insertion and
+skew at both corners still fail (listed there). Scan shift ran on the top only (``make
+scan-shift-top``); the partition is unchanged since b3e9a95. ``make
+partition-budgets`` ran on these logs and rewrote
+``runs/partition_budgets.rst``; it still fails in eleven limits, the
+``rsp`` input now 1,067.4 ps against 706 (Integration notes, Partition
+boundary budgets). The four-state
+run was not repeated, and ``make handoff`` was not run on this layout.
+
 Not checked
 -----------
 

@@ -12,99 +12,99 @@
      - tightest copy
    * - cfg
      - input
-     - 657.0
+     - 696.2
      - 706
-     - 11.4
+     - 6.0
      - 30
      - u_port7, u_port0
    * - cfg
      - output
-     - 747.5
+     - 730.8
      - 600
-     - 68.9
+     - 81.4
      - 0
      - u_port7, u_port5
    * - disp
      - input
-     - 389.8
+     - 395.9
      - 706
-     - 43.5
+     - 43.1
      - 30
-     - u_port7, u_port4
+     - u_port7, u_port0
    * - disp
      - output
-     - 760.6
+     - 627.7
      - 600
-     - 8.8
+     - 5.5
      - 0
-     - u_port0, u_port1
+     - u_port4, u_port6
    * - host_req
      - input
-     - 575.2
+     - 576.2
      - 470
-     - -20.1
+     - -26.2
      - 0
-     - u_port4, u_port2
+     - u_port1, u_port2
    * - host_req
      - output
-     - 439.0
+     - 452.6
      - 470
-     - 73.8
+     - 82.2
      - 0
      - u_port3, u_port4
    * - host_rsp
      - input
-     - 534.3
+     - 541.6
      - 470
-     - 9.6
+     - 3.4
      - 0
      - u_port5, u_port3
    * - host_rsp
      - output
-     - 581.5
+     - 528.6
      - 470
-     - 78.5
+     - 81.9
      - 0
-     - u_port3, u_port4
+     - u_port2, u_port4
    * - init_done
      - output
-     - 370.6
+     - 297.7
      - 600
-     - 21.1
+     - 47.9
      - 0
-     - u_port7, u_port1
+     - u_port7, u_port5
    * - rsp
      - input
-     - 1162.0
+     - 1067.4
      - 706
-     - 126.4
+     - 116.2
      - 30
-     - u_port4, u_port7
+     - u_port0, u_port7
    * - rsp_head_slot
      - output
-     - 1059.9
+     - 985.4
      - 600
-     - 158.1
+     - 162.6
      - 0
-     - u_port4, u_port3
+     - u_port0, u_port7
    * - rst_n
      - input
-     - 807.9
+     - 798.1
      - 706
-     - 276.7
+     - 267.4
      - 30
      - u_port3, u_port0
    * - scan
      - input
-     - 4490.7
+     - 4503.5
      - 5000
-     - 17.0
+     - 14.6
      - 30
      - u_port7, u_port0
    * - scan
      - output
-     - 4426.3
+     - 4430.9
      - 5000
-     - 185.8
+     - 193.9
      - 0
-     - u_port3, u_port0
+     - u_port7, u_port0

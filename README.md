@@ -4,11 +4,11 @@ Albacete-HTB is the host front end of a search coprocessor in ASAP7 at 850 MHz. 
 
 ![The htb_port partition as placed: register-file macros orange, scan flops blue, other cells grey, M5 supply straps purple, host pins on the north edge and spine pins on the south edge red](runs/htb_port_placed.png)
 
-![The routed top of the seventh pass (top flow of a5a3fb5): eight partitions orange in two rows, the spine between them and the channels and east strip with their flops blue](runs/htb_top_layout.png)
+![The routed top of the eighth pass (top flow of 2382f5b): eight partitions orange in two rows, the spine between them and the channels and east strip with their flops blue](runs/htb_top_layout.png)
 
 ## Targets and results
 
-Figures come from the runs named beside them. The partition's come from its whole `signoff` run on its rebuild at b3e9a95 (side 105.84 um), made in a clean tree at 4 threads and not recorded in `runs/signoff.csv`, except where another run is named. The top's come from its seventh pass: the sixth pass's placement (built from synthesis with the top flow of the sixth pass on the partition of b3e9a95), then the clock stage, held route, global route with its repairs and nine detailed-route iterations with the top flow of a5a3fb5, without the ECO (`TOP_ECO=0`), with its final stage, GDS and whole `signoff` run recorded in `runs/signoff.csv` at 5dd853e (runs/htb_top_closure.rst, section Seventh pass). Flat timing in both modes, the tap report on extraction, the design targets, scan shift and the partition budgets ran on that layout at b229ad2 and 5dd853e (runs/own_checks.rst, section Seventh pass); the four-state run last ran on the synthesized netlists.
+Figures come from the runs named beside them. The partition's come from its whole `signoff` run on its rebuild at b3e9a95 (side 105.84 um), made in a clean tree at 4 threads and not recorded in `runs/signoff.csv`, except where another run is named. The top's come from its eighth pass: the sixth pass's placement (built from synthesis with the top flow of the sixth pass on the partition of b3e9a95), then the clock stage of 0bd5498, the held route, global route with its repairs and nine detailed-route iterations of c37e89d, and the ECO of 2382f5b (threshold-voltage swaps on the routed wires), with its final stage and GDS; its whole `signoff` run at 2382f5b failed only routing and drc, and only on their stale pending rows, and the run with those rows removed is recorded in `runs/signoff.csv` at a4e0821 (runs/htb_top_closure.rst, section Eighth pass). Flat timing in both modes, the tap report on extraction, the design targets, scan shift and the partition budgets ran on that layout at 2382f5b and a4e0821 (runs/own_checks.rst, section Eighth pass); the four-state run last ran on the synthesized netlists.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -28,21 +28,21 @@ Figures come from the runs named beside them. The partition's come from its whol
 | partition hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 7.16%, 9.6% | `make design-targets-port`, b17270e |
 | partition DRC | clean | 0 | signoff htb_port, b17270e |
 | partition starting utilization, die area | 54%, at most 11,203 um2 | 53.9%, 11,202 um2 | `make design-targets-port` on the fifth pass's partition, 4396632; signoff, b3e9a95 |
-| top whole signoff run | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass; routing, drc, slack, clocks, electrical and ir pending (open) | seventh pass's top signoff run (top flow of a5a3fb5, partition of b3e9a95, no ECO), recorded at 5dd853e; the run at b229ad2 on the same layout failed lvs and levels only on their stale pending rows |
-| top setup slack, SS with OCV, routed | 0 or more | -0.146 ns, 366 endpoints (open; repaired at global route to -0.086 ns there) | same run |
-| top hold slack, FF, routed | 0 or more | -0.034 ns, 33 endpoints; -0.056 ns at SS on 6 (open) | same run |
-| top detailed route | clean | 1 violation after nine iterations; the routing check reads 9 in three places on M4 beside held H-tree nets (open) | `make top-route`, a5a3fb5 |
-| top DRC, LVS | clean | 2 M4.S.2 markers at one of those places (open); LVS clean | same signoff run |
+| top whole signoff run | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass (routing, DRC and LVS among them); slack, clocks, electrical and ir pending (open) | eighth pass's top signoff run (top flow of 2382f5b with its ECO, partition of b3e9a95), recorded at a4e0821; the run at 2382f5b on the same layout failed routing and drc only on their stale pending rows |
+| top setup slack, SS with OCV, routed | 0 or more | -0.014 ns, 6 endpoints (open; -0.103 ns before the ECO's 458 threshold-voltage swaps) | same run |
+| top hold slack, FF, routed | 0 or more | +0.005 ns; +0.020 ns at SS (met) | same run |
+| top detailed route | clean | 1 violation after nine iterations; the routing check reads 0 (met) | `make top-route`, c37e89d; same signoff run |
+| top DRC, LVS | clean | 0 markers, LVS clean (met) | same signoff run |
 | top static IR drop | 2% | VDD 4.13%, VSS 4.20% (open; same grid as the fifth pass; 4.96% and 7.60% in the fourth) | same run |
-| top power at TT | none set | 492.2 mW | same run |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 140.6 ps, 305 ps on 91 spine pins (open) | same run |
-| H-tree tap arrival spread | 20 ps | 17.2 ps SS, 14.2 ps FF, extracted (met); 18.7 ps and 18.2 ps on estimates | `make taps-extracted` on the seventh pass's signoff layout, b229ad2 |
-| clock insertion from the pin, flat, extracted | 600 ps | 781.8 ps SS (open), 557.9 ps FF | `make flat-timing-slow flat-timing-fast`, b229ad2 on the seventh pass's layout |
-| skew over both levels, flat, extracted | 100 ps | 248.3 ps SS, 205.9 ps FF (open) | same run |
-| flat setup and hold, both levels, extracted | 0 or more | setup -165.4 ps SS; hold -79.2 ps SS, -50.1 ps FF (open) | same run |
-| top hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 4.48%, 8.7% | `make design-targets`, b229ad2 on the seventh pass's layout |
+| top power at TT | none set | 492.1 mW | same run |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 79.2 ps on 3 registers, 152.1 ps on 78 spine pins (open) | same run |
+| H-tree tap arrival spread | 20 ps | 19.8 ps SS, 16.6 ps FF, extracted (met); 19.1 ps and 18.5 ps on estimates | `make taps-extracted` on the eighth pass's signoff layout, 2382f5b |
+| clock insertion from the pin, flat, extracted | 600 ps | 675.7 ps SS (open), 482.4 ps FF | `make flat-timing-slow flat-timing-fast`, 2382f5b on the eighth pass's layout |
+| skew over both levels, flat, extracted | 100 ps | 148.1 ps SS, 137.9 ps FF (open) | same run |
+| flat setup and hold, both levels, extracted | 0 or more | setup -118.8 ps SS (open); hold +20.0 ps SS, +2.5 ps FF, and in shift +20.0 / +2.5 ps (met) | same run, and `make flat-timing-shift-slow flat-timing-shift-fast`, a4e0821 |
+| top hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 3.92%, 9.5% | `make design-targets`, a4e0821 on the eighth pass's layout |
 | channels between partitions | 12 um at most | 10.368 um | same run |
-| top scan shift, routed netlists | every chain | 42 chains hold all 45,730 scan flops | `make scan-shift`, 5dd853e on the seventh pass's layout |
+| top scan shift, routed netlists | every chain | 42 chains hold all 45,730 scan flops | `make scan-shift-top`, a4e0821 on the eighth pass's layout |
 | no control output unknown after reset | none | 99 signals known in 779 samples | `make four-state`, synthesized netlists |
 | partition cells, synthesized | 22,500 (estimate) | 27,253 | signoff htb_port, b17270e |
 | top cells, synthesized | 17,000 (estimate), size bar 51,000 | 41,313 | top signoff run, 3324f3e |
@@ -51,11 +51,13 @@ Figures come from the runs named beside them. The partition's come from its whol
 
 Closed: the partition is signed off. Rebuilt at its new side of 105.84 um at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks; earlier runs at b17270e, bd81dd8, 039ecac and 3324f3e on the 106.11 um side also passed. The bench, coverage and mutant targets are met at both levels, and coverage runs in CI.
 
-The partition now takes the side of 105.84 um that 54% starting utilization gives (53.9%, 11,202 um2 against the specification's 11,203), and its clock tree builder runs with a fanout limit of 10, which took its register skew from 69.5 to 57.8 ps. Built so at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks. The fifth top pass was built on the partition of 4396632, which differs only in its slew margin and whose run failed electrical on one net; the seventh pass is built on b3e9a95, and its levels check passes.
+The partition now takes the side of 105.84 um that 54% starting utilization gives (53.9%, 11,202 um2 against the specification's 11,203), and its clock tree builder runs with a fanout limit of 10, which took its register skew from 69.5 to 57.8 ps. Built so at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks. The fifth top pass was built on the partition of 4396632, which differs only in its slew margin and whose run failed electrical on one net; the seventh and eighth passes are built on b3e9a95, and their levels check passes.
 
-Open at the top: the top is not signed off. Its seventh pass (runs/htb_top_closure.rst) is the first with every repair on the global routes: the held clock route runs in a stage of its own, after which slew, setup and hold repair at global route finished in one session (setup -150.9 to -85.8 ps, hold -91.6 to -1.2 ps, slew misses 508 to 63, 91 tracks of overflow), where all four runs of the sixth pass had stopped the tool in the router's pin access update in a session that had run the held route. The detailed route ended at 1 violation (4,226 in the fifth pass), LVS is clean, and the tap spread passes on extraction (17.2 ps SS, 14.2 ps FF). Open: setup -0.146 ns and hold -0.034 ns at FF, 173 slew misses, port skew 140.6 ps and clock slew 305 ps, 9 routing violations and 2 DRC markers beside held H-tree nets at spine taps, IR 4.13% / 4.20% (grid unchanged), and flat insertion 781.8 ps and skew 248.3 ps. Most of the clock and slack misses follow the spine's own trees below the taps, which on extraction run up to 170 ps later than on the clock stage's estimates; they are routed as signals through the spine, and the clock stage sized and padded them on placement estimates. The ECO has not run on the seventh pass: its global route returned without routing on the routed database. Every miss stands in `signoff/pending` with its figure and cause. `make signoff` has not been run end to end in one go.
+Open at the top: the top is not signed off. Its eighth pass (runs/htb_top_closure.rst) routes the spine trees' long inner nets as clock nets on M6 and M7 and rings the held clock nets' M4 pads with routing blockage; it is the first whose routing, DRC and LVS are all clean and whose hold is met at every corner, in the block and flat, and the first with an ECO stage that ran to its end: threshold-voltage swaps chosen on extracted parasitics and made on the routed wires took setup from -0.103 to -0.014 ns. Flat skew fell from 248.3 to 148.1 ps and insertion from 781.8 to 675.7 ps. Open: setup -0.014 ns on 6 endpoints, 163 slew misses, port skew 79.2 ps and clock slew 152 ps, IR 4.13% / 4.20% (grid unchanged), and flat setup -118.8 ps, insertion 675.7 ps and skew 148.1 ps; the spine trees still run up to 77 ps later on extraction than on the clock stage's estimates. Every miss stands in `signoff/pending` with its figure and cause. `make signoff` has not been run end to end in one go.
 
-The next pass takes M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87% on the sixth pass's placement), a port buffer on scan_out[41] (the hclk chain's output, driven by its last flop directly from placement on), and the spine trees timed and padded on global-route parasitics.
+The installed OpenROAD detailed router does not route an ECO's new cells on this top's routed databases: hold buffers stopped it with DRT-1231 on untouched scan-enable pins, one after another, in trials on the seventh pass's routed database in two sessions (row `eco/route` in `signoff/pending`, whose reason starts with 'tool:'). The ECO stage therefore makes threshold-voltage swaps only, and hold and slew are repaired at global route.
+
+The next pass takes M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87% on the sixth pass's placement) and a clock stage that times the spine trees' inner nets with the M6 and M7 wire they are now routed on.
 
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
