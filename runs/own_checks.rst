@@ -405,7 +405,10 @@ partition-budgets`` ran on these logs and rewrote
 ``runs/partition_budgets.rst``; it still fails in eleven limits, the
 ``rsp`` input now 1,067.4 ps against 706 (Integration notes, Partition
 boundary budgets). The four-state
-run was not repeated, and ``make handoff`` was not run on this layout.
+run was not repeated. ``make handoff`` then wrote the views of both
+levels from these final databases and signoff parasitics::
+
+    handoff: 24 views from a6949ddf5c6841192df9b21808aeb2001a3bed98
 
 Not checked
 -----------
