@@ -1125,3 +1125,13 @@ threads); none of their figures comes from ``signoff`` except where said.
   session that checks that no net loses its wire (``eco_apply.tcl``).
   Hold buffers and slew repair stay with the global route stage; the
   ECO's detailed route of new cells is open (``tool:`` row).
+- A last trial on a copy of the eighth pass's routed database (scratch
+  script, 8 threads) let the repair size up as well as swap
+  (``-sequence "sizeup,vt_swap"``, 15 ps margin) and add hold buffers
+  (10 ps margin), then destroyed every signal wire and kept the guides,
+  for a whole detailed route from them: setup reached -11.1 ps and hold
+  +10.0 ps on the flow's extraction (24 hold buffers, 161 slew misses),
+  against -14.4 ps for the swaps alone, so sizing did not close setup
+  either. The flow's route stage then stopped on that database before
+  routing (``map::at`` in its check that global routes exist), and the
+  trial was not taken further.
