@@ -41,6 +41,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair_design"
 
+# A second pass on the new global routes. In the eighth pass 40 pins were still over the limit after the
+# first, and the routed layout had 163, on nets of 90 to 190 um laid 1.6 to 1.7 times their half
+# perimeter through the spine, so this pass keeps a wider slew margin.
+repair_design -slew_margin 35 -cap_margin 20 -verbose
+global_route -start_incremental
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+spine_taps_off 1
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design2.rpt
+spine_taps_off 0
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after the second repair_design"
+
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 
 global_route -start_incremental

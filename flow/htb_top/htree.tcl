@@ -313,9 +313,11 @@ foreach inst $htree_buffers {
   $inst setPlacementStatus FIRM
 }
 
-# Tap arrivals, with the H-tree's wires as extracted on the held routes of M6 and M7 with one free track
-# each side (vias and coupling included).
-set_wire_rc -clock -resistance 1.35e-02 -capacitance 1.20e-01
+# Tap arrivals, with the H-tree's wires as extracted on the held routes of M6 and M7. On the eighth
+# pass's extraction the held M6 wires along the spine read 0.22 to 0.24 fF/um under its crossing M5 and
+# M7 routes, those over the partitions 0.14 and the west trunk on M7 0.12, at about 13 ohm/um throughout.
+# One value of 0.21 fF/um puts every tap within 5% of the extracted arrival (0.12 had them 20 to 27% early).
+set_wire_rc -clock -resistance 1.32e-02 -capacitance 2.10e-01
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -400,6 +402,61 @@ clock_tree_synthesis -clk_nets $tree_names -sink_clustering_enable -repair_clock
 delete_clock [get_clocks spine_tree]
 create_clock -name clk -period $clock_period [get_ports clk]
 set_propagated_clock [all_clocks]
+
+# The builder's upper nets below a tap leave single loads or small groups 70 to 130 um from their driver,
+# behind the rest of the net (clknet_1_1__leaf_spine_free_3: nine leaf buffers beside its driver and one
+# 100 um west, routed 335 um long over M6 and M7 and 176 ps to that load on the eighth pass's extraction).
+# Each such group gets a repeater of its own halfway from the driver, which leaves the driver's net short.
+set repeater_cell BUFx12f_ASAP7_75t_L
+set repeater_reach 70.0
+set repeater_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_.*_spine_(tap|free)_[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  lassign [pin_centre $output] driver_x driver_y
+  set groups {}
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [pin_centre $load] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $repeater_reach} {
+      continue
+    }
+    set joined 0
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      lassign [lindex $groups $k] group_x group_y loads
+      if {abs($x - $group_x) + abs($y - $group_y) <= 40.0} {
+        lset groups $k [list $group_x $group_y [concat $loads [list $load]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $load]]
+    }
+  }
+  foreach group $groups {
+    lassign $group group_x group_y loads
+    set xs [lmap load $loads {lindex [pin_centre $load] 0}]
+    set ys [lmap load $loads {lindex [pin_centre $load] 1}]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach load $loads {
+      $load disconnect
+    }
+    set repeater_net [add_buffer spine_repeater_$repeater_count $repeater_cell [expr {($driver_x + $centre_x) / 2}] \
+      [expr {($driver_y + $centre_y) / 2}] $net]
+    foreach load $loads {
+      $load connect $repeater_net
+    }
+    incr repeater_count
+  }
+}
+puts "htree: $repeater_count repeaters for far loads below the spine taps"
 
 # The builder places the root of a gate's own tree up to 70 um from the gate, which ICGx1 drives
 # slowly. That root buffer is moved next to the gate, so that it drives the long wire. Moving the gate
@@ -524,9 +581,12 @@ proc view_insertion {corner side} {
   return $value
 }
 
-# spine registers by column and kind, and by their nearest clock gate, traced back through the tree
+# Spine registers by column and kind, traced back through the tree, and in padding groups: a gated
+# register by its nearest clock gate, a free one by the leaf buffer that drives only registers, or alone.
+# Free registers were left unpadded before, and in the trial after the eighth pass the free trees' own
+# spread put the earliest 60 ps ahead of the spine's target.
 set groups {}
-set gate_registers {}
+set pad_groups {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match ICG* [$master getName]]} {
@@ -539,6 +599,21 @@ foreach inst [$block getInsts] {
   set kind free
   set gate {}
   set net [$clock_pin getNet]
+  set leaf [list [$inst getName] CLK]
+  set first [$net getFirstOutput]
+  if {$first ne "NULL" && $first ne "" && [string match BUF* [[[$first getInst] getMaster] getName]]
+      && ![regexp {^spine_(tap|free|delay)_} [[$first getInst] getName]]} {
+    set only_registers 1
+    foreach load [$net getITerms] {
+      if {[$load getIoType] eq "INPUT" && ([[$load getMTerm] getName] ne "CLK"
+          || [string match ICG* [[[$load getInst] getMaster] getName]])} {
+        set only_registers 0
+      }
+    }
+    if {$only_registers} {
+      set leaf [list [[$first getInst] getName] A]
+    }
+  }
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     set driver_pin [$net getFirstOutput]
     if {$driver_pin eq "NULL" || $driver_pin eq ""} {
@@ -548,7 +623,9 @@ foreach inst [$block getInsts] {
     if {[regexp {^spine_(tap|free)_([0-9]+)$} [$driver getName] -> leg column]} {
       dict lappend groups "$column $kind" "[$inst getName]/CLK"
       if {$gate ne ""} {
-        dict lappend gate_registers $gate "[$inst getName]/CLK"
+        dict lappend pad_groups [list [$gate getName] CLK] "[$inst getName]/CLK"
+      } else {
+        dict lappend pad_groups $leaf "[$inst getName]/CLK"
       }
       break
     }
@@ -576,7 +653,7 @@ dict for {key pins} $groups {
 proc tap_shifts {} {
   global tap_shift
   set taps [lmap inst [get_cells {spine_tap_* spine_free_*}] {get_full_name $inst}]
-  set_wire_rc -clock -resistance 1.35e-02 -capacitance 1.20e-01
+  set_wire_rc -clock -resistance 1.32e-02 -capacitance 2.10e-01
   estimate_parasitics -placement
   set held [lmap tap $taps {dict get [arrival $tap/A] slow}]
   set_wire_rc -clock -resistance 3.23e-02 -capacitance 1.73e-01
@@ -697,28 +774,31 @@ proc drop_delay {pin} {
   return 1
 }
 
-# Each clock gate whose registers are still early gets delay cells in front of it, as long as its
-# latest register stays under the limit. A gate that a delay cell has taken past the limit loses it.
-# The cells are legalized before each measurement, since the placer can move them well away from the
-# gate in the east strip.
+# Each padding group whose registers are still early gets delay cells in front of its gate, leaf buffer
+# or register, as long as its latest register stays under the limit. A group that a delay cell has taken
+# past the limit loses it. The cells are legalized before each measurement, since the placer can move
+# them well away from the gate in the east strip.
 for {set pass 0} {$pass < 4} {incr pass} {
   set padded 0
   set dropped 0
-  dict for {gate pins} $gate_registers {
+  dict for {key pins} $pad_groups {
+    lassign $key name pin_name
+    set owner [$block findInst $name]
+    set pin [$owner findITerm $pin_name]
     lassign [spread $pins] low mean high
     if {$high > $latest + 5.0} {
-      incr dropped [drop_delay [$gate findITerm CLK]]
+      incr dropped [drop_delay $pin]
       continue
     }
     set count [expr {int(round(($target - $mean) / $stage))}]
     set count [expr {min($count, int(floor(($latest - $high) / $stage)))}]
     if {$count > 0 && $pass < 3} {
-      lassign [$gate getLocation] x y
-      add_delay [list [$gate findITerm CLK]] $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      lassign [$owner getLocation] x y
+      add_delay [list $pin] $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
       incr padded
     }
   }
-  puts [format "htree: pass %d, %d clock gates padded, %d delay cells taken out" $pass $padded $dropped]
+  puts [format "htree: pass %d, %d groups padded, %d delay cells taken out" $pass $padded $dropped]
   if {$padded + $dropped == 0} {
     break
   }

@@ -11,7 +11,7 @@ if {[info exists ::env(TOP_TAPS_SPEF)] && $::env(TOP_TAPS_SPEF) ne ""} {
   read_spef $::env(TOP_TAPS_SPEF)
   set parasitics "extracted ([file tail $::env(TOP_TAPS_SPEF)])"
 } else {
-  set_wire_rc -clock -resistance 1.35e-02 -capacitance 1.20e-01
+  set_wire_rc -clock -resistance 1.32e-02 -capacitance 2.10e-01
   estimate_parasitics -placement
   set parasitics "estimated from placement, H-tree wires as held and extracted"
 }
