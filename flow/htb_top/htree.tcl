@@ -583,8 +583,8 @@ proc view_insertion {corner side} {
 
 # Spine registers by column and kind, traced back through the tree, and in padding groups: a gated
 # register by its nearest clock gate, a free one by the leaf buffer that drives only registers, or alone.
-# Free registers were left unpadded before, and in the trial after the eighth pass the free trees' own
-# spread put the earliest 60 ps ahead of the spine's target.
+# With gates padded alone, the free trees' own spread left their earliest registers 60 ps ahead of the
+# spine's target (runs/htb_top_closure.rst, Clock estimates against extraction).
 set groups {}
 set pad_groups {}
 foreach inst [$block getInsts] {
