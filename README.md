@@ -8,7 +8,7 @@ Albacete-HTB is the host front end of a search coprocessor in ASAP7 at 850 MHz. 
 
 ## Targets and results
 
-Figures come from the runs named beside them. The partition's come from its whole `signoff` run on its rebuild at b3e9a95 (side 105.84 um), made in a clean tree at 4 threads and not recorded in `runs/signoff.csv`, except where another run is named. The top's come from its eighth pass: the sixth pass's placement (built from synthesis with the top flow of the sixth pass on the partition of b3e9a95), then the clock stage of 0bd5498, the held route, global route with its repairs and nine detailed-route iterations of c37e89d, and the ECO of 2382f5b (threshold-voltage swaps on the routed wires), with its final stage and GDS; its whole `signoff` run at 2382f5b failed only routing and drc, and only on their stale pending rows, and the run with those rows removed is recorded in `runs/signoff.csv` at a4e0821 (runs/htb_top_closure.rst, section Eighth pass). Flat timing in both modes, the tap report on extraction, the design targets, scan shift and the partition budgets ran on that layout at 2382f5b and a4e0821 (runs/own_checks.rst, section Eighth pass); the four-state run last ran on the synthesized netlists.
+Figures come from the runs named beside them. The partition's come from its whole `signoff` run on its rebuild at b3e9a95 (side 105.84 um), made in a clean tree at 4 threads, except where another run is named; `make signoff` from a clean checkout at 85022c3 rebuilt it to the same figures and recorded them in `runs/signoff.csv`. The top's come from its eighth pass: the sixth pass's placement (built from synthesis with the top flow of the sixth pass on the partition of b3e9a95), then the clock stage of 0bd5498, the held route, global route with its repairs and nine detailed-route iterations of c37e89d, and the ECO of 2382f5b (threshold-voltage swaps on the routed wires), with its final stage and GDS; its whole `signoff` run at 2382f5b failed only routing and drc, and only on their stale pending rows, and the run with those rows removed is recorded in `runs/signoff.csv` at a4e0821 (runs/htb_top_closure.rst, section Eighth pass). Flat timing in both modes, the tap report on extraction, the design targets, scan shift and the partition budgets ran on that layout at 2382f5b and a4e0821 (runs/own_checks.rst, section Eighth pass); the four-state run last ran on the synthesized netlists.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -53,17 +53,17 @@ Closed: the partition is signed off. Rebuilt at its new side of 105.84 um at b3e
 
 The partition now takes the side of 105.84 um that 54% starting utilization gives (53.9%, 11,202 um2 against the specification's 11,203), and its clock tree builder runs with a fanout limit of 10, which took its register skew from 69.5 to 57.8 ps. Built so at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks. The fifth top pass was built on the partition of 4396632, which differs only in its slew margin and whose run failed electrical on one net; the seventh and eighth passes are built on b3e9a95, and their levels check passes.
 
-Open at the top: the top is not signed off. Its eighth pass (runs/htb_top_closure.rst) routes the spine trees' long inner nets as clock nets on M6 and M7 and rings the held clock nets' M4 pads with routing blockage; it is the first whose routing, DRC and LVS are all clean and whose hold is met at every corner, in the block and flat, and the first with an ECO stage that ran to its end: threshold-voltage swaps chosen on extracted parasitics and made on the routed wires took setup from -0.103 to -0.014 ns. Flat skew fell from 248.3 to 148.1 ps and insertion from 781.8 to 675.7 ps. Open: setup -0.014 ns on 6 endpoints, 163 slew misses, port skew 79.2 ps and clock slew 152 ps, IR 4.13% / 4.20% (grid unchanged), and flat setup -118.8 ps, insertion 675.7 ps and skew 148.1 ps; the spine trees still run up to 77 ps later on extraction than on the clock stage's estimates. Every miss stands in `signoff/pending` with its figure and cause. `make signoff` has not been run end to end in one go.
+Open at the top: the top is not signed off. Its eighth pass (runs/htb_top_closure.rst) routes the spine trees' long inner nets as clock nets on M6 and M7 and rings the held clock nets' M4 pads with routing blockage; it is the first whose routing, DRC and LVS are all clean and whose hold is met at every corner, in the block and flat, and the first with an ECO stage that ran to its end: threshold-voltage swaps chosen on extracted parasitics and made on the routed wires took setup from -0.103 to -0.014 ns. Flat skew fell from 248.3 to 148.1 ps and insertion from 781.8 to 675.7 ps. Open: setup -0.014 ns on 6 endpoints, 163 slew misses, port skew 79.2 ps and clock slew 152 ps, IR 4.13% / 4.20% (grid unchanged), and flat setup -118.8 ps, insertion 675.7 ps and skew 148.1 ps; the spine trees still run up to 77 ps later on extraction than on the clock stage's estimates. Every miss stands in `signoff/pending` with its figure and cause.
 
 The installed OpenROAD detailed router does not route an ECO's new cells on this top's routed databases: hold buffers stopped it with DRT-1231 on untouched scan-enable pins, one after another, in trials on the seventh pass's routed database in two sessions (row `eco/route` in `signoff/pending`, whose reason starts with 'tool:'). The ECO stage therefore makes threshold-voltage swaps only, and hold and slew are repaired at global route.
 
-The next pass takes M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87% on the sixth pass's placement) and a clock stage that times the spine trees' inner nets with the M6 and M7 wire they are now routed on.
+The flow at a4a10f1 times the held H-tree at 0.21 fF/um, which puts the clock stage's tap estimates within 5% of extraction (0.12 fF/um had them 20 to 27% early), gives far loads below the spine taps repeaters, pads free registers by leaf buffer as gated ones are by gate, and repairs slew a second time on the new global routes. A trial of it on the eighth pass's placement, routed and given its ECO, read setup -0.005 ns on 5 endpoints, hold -0.013 ns at FF on 4 `scan_in` endpoints, 27 slew misses, and on the flow's extraction skew over both levels 108.8 ps at SS and 82.6 ps at FF with insertion 647.0 ps (runs/htb_top_closure.rst, sections Clock estimates against extraction and Ninth pass trial). The next pass takes it, with M7 supply straps at 5 um pitch (IR estimate 3.08% and 2.87% on the sixth pass's placement).
 
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
 RTL freeze is declared. An RTL change needs a reason from a report, a review or a failing test. Two changes were made since, each asked for by an rtl check: the policer's pipeline registers no longer hold constant or repeated bits (b17270e, from the partition's check), and three unpacked register arrays of the top became packed arrays (bd81dd8, from the top's check, which paired the flops of Yosys's regrouped memories with the wrong RTL bits). The bench passes 16 of 16 runs and coverage passes at bd81dd8.
 
-`make signoff` builds every level from a clean checkout to GDS, runs both whole `signoff` runs and the own checks. Its stages have each run on their own, but it has not yet been run end to end in one go.
+`make signoff` builds every level from a clean checkout to GDS, runs both whole `signoff` runs and the own checks. It was run end to end from a clean checkout at 85022c3 (partition at 4 threads, top at 8): the partition's whole run ended SIGNOFF PASS with 27 checks (the lock check does not apply in a tree without the specification's lock), and the top's SIGNOFF OPEN with 24 checks and the eighth pass's figures to the last digit (setup -0.014 ns, 163 slew misses, port skew 79.2 ps, IR 4.13% / 4.20%), since the flow at that commit is the one that built the eighth pass; both runs are recorded in `runs/signoff.csv`. Partition and top took 5 hours 20 minutes to their verdicts.
 
 Two mutants of the top draw survive. One is the saturation of the 16-bit ECC single-error counter: the interface can raise it only by one raw write per corrected error, and a directed run that reaches saturation took 2.2 million cycles (245 s on the mutated model, against 24 s allowed a mutant run), so it is not in the bench. The other, a bit of `init_low_seen` in the reset tree, is equivalent in this design, because every partition takes the same reset register and runs an initialization pass that reads no input, so all eight `init_done` bits are equal in every cycle. Each is a weakness of the bench, not a removed test. The third survivor of earlier draws, the "sure" rank of a response proposal, is caught by the crossbar run, which checks that a port's next awaited slot reaches the host in the cycle after its oldest one.
 
