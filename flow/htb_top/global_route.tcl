@@ -69,8 +69,11 @@ puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitan
 
 # Hold on the global routes at both corners, in a session that has routed no net in detail. In the
 # sixth pass, in a session after the held route's detailed route, hold buffers stopped the tool in all
-# three places tried (runs/htb_top_closure.rst, Sixth pass).
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+# three places tried (runs/htb_top_closure.rst, Sixth pass). The margin is 20 ps rather than the clock
+# stage's 10: with 10 the ninth pass trial met hold on these routes (+7.6 ps) and missed it at FF on
+# the routed layout by up to 12.7 ps on four endpoints, the order FIFOs' rows capturing from their
+# staging registers and a scan input.
+repair_timing -hold -hold_margin 20 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 spine_taps_off 1
