@@ -410,6 +410,44 @@ levels from these final databases and signoff parasitics::
 
     handoff: 24 views from a6949ddf5c6841192df9b21808aeb2001a3bed98
 
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff`` ran end to end in a clean clone of 85022c3 (partition at
+4 threads, top at 8), with its build folder under ``/var/cache``. The top
+flow at that commit is the one that built the eighth pass, and every own
+check read the eighth pass's figures again::
+
+    flat_timing: slow setup WNS -118.8 ps TNS -5612.2 ps, hold WNS 20.0 ps TNS 0.0 ps
+    flat_timing: slow insertion delay 675.7 ps, skew 148.1 ps over both levels
+    flat_timing: fast setup WNS 142.3 ps TNS 0.0 ps, hold WNS 2.5 ps TNS 0.0 ps
+    flat_timing: fast insertion delay 482.4 ps, skew 137.9 ps over both levels
+    flat_timing: PASS shift_slow
+    flat_timing: PASS shift_fast
+    scan_shift: PASS htb_port, 4 chains hold all 4621 scan flops
+    scan_shift: PASS htb_top, 42 chains hold all 45730 scan flops
+    tap arrival spread: 19.8 ps (limit 20)        (slow, SS.spef)
+    tap arrival spread: 16.6 ps (limit 20)        (fast, FF.spef)
+    targets: htb_port hold_buffers 7.24% of cell area (3797 buffers, 326.8 um2) (limit under 10%)
+    targets: htb_port slvt 9.4% of cells (2966 of 31644) (limit at most 25%)
+    targets: htb_port utilization 53.9% at the start in 2_1_floorplan.odb (limit 54%, down to 53.7%)
+    targets: PASS htb_top
+    four_state: PASS htb_top, 99 control signals known in 779 samples after reset
+    partition_budgets: partition constraint kinder than the top: rsp input max: budget 1067.4 ps on u_port0/rsp_data[0], partition 706 ps
+
+Flat setup at SS, insertion and skew at both corners fail as listed in
+``signoff/pending``, and the partition budgets fail in the same eleven
+limits as on the eighth pass. The four-state run is on the synthesized
+netlists, as before. Scan shift ran on both levels. ``make handoff`` then
+wrote the views of both levels::
+
+    handoff: 24 views from 85022c3aa0fb7b09bc2bb10379209095479e3520 (with uncommitted changes)
+
+The uncommitted change is ``runs/signoff.csv``, which the two whole runs
+had just rewritten with ``--record``. The run took 6 hours 2 minutes and
+ended with exit status 2, since the flat timing and partition budget
+checks fail.
+
 Not checked
 -----------
 

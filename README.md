@@ -63,7 +63,7 @@ The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of f
 
 RTL freeze is declared. An RTL change needs a reason from a report, a review or a failing test. Two changes were made since, each asked for by an rtl check: the policer's pipeline registers no longer hold constant or repeated bits (b17270e, from the partition's check), and three unpacked register arrays of the top became packed arrays (bd81dd8, from the top's check, which paired the flops of Yosys's regrouped memories with the wrong RTL bits). The bench passes 16 of 16 runs and coverage passes at bd81dd8.
 
-`make signoff` builds every level from a clean checkout to GDS, runs both whole `signoff` runs and the own checks. It was run end to end from a clean checkout at 85022c3 (partition at 4 threads, top at 8): the partition's whole run ended SIGNOFF PASS with 27 checks (the lock check does not apply in a tree without the specification's lock), and the top's SIGNOFF OPEN with 24 checks and the eighth pass's figures to the last digit (setup -0.014 ns, 163 slew misses, port skew 79.2 ps, IR 4.13% / 4.20%), since the flow at that commit is the one that built the eighth pass; both runs are recorded in `runs/signoff.csv`. Partition and top took 5 hours 20 minutes to their verdicts.
+`make signoff` builds every level from a clean checkout to GDS, runs both whole `signoff` runs and the own checks. It was run end to end from a clean checkout at 85022c3 (partition at 4 threads, top at 8): the partition's whole run ended SIGNOFF PASS with 27 checks (the lock check does not apply in a tree without the specification's lock), and the top's SIGNOFF OPEN with 24 checks and the eighth pass's figures to the last digit (setup -0.014 ns, 163 slew misses, port skew 79.2 ps, IR 4.13% / 4.20%), since the flow at that commit is the one that built the eighth pass; both runs are recorded in `runs/signoff.csv`. The own checks read the eighth pass's figures again (flat setup -118.8 ps, insertion 675.7 ps and skew 148.1 ps at SS fail, as do the partition budgets; scan shift, taps, design targets and four-state pass), and `make handoff` wrote its 24 views (runs/own_checks.rst, section Whole run from a clean checkout). The run took 6 hours 2 minutes and ended with exit status 2 on those failing checks.
 
 Two mutants of the top draw survive. One is the saturation of the 16-bit ECC single-error counter: the interface can raise it only by one raw write per corrected error, and a directed run that reaches saturation took 2.2 million cycles (245 s on the mutated model, against 24 s allowed a mutant run), so it is not in the bench. The other, a bit of `init_low_seen` in the reset tree, is equivalent in this design, because every partition takes the same reset register and runs an initialization pass that reads no input, so all eight `init_done` bits are equal in every cycle. Each is a weakness of the bench, not a removed test. The third survivor of earlier draws, the "sure" rank of a response proposal, is caught by the crossbar run, which checks that a port's next awaited slot reaches the host in the cycle after its oldest one.
 
