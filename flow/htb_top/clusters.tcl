@@ -10,24 +10,32 @@ set ::gate_span 40.0
 set ::cluster_span 40.0
 set ::cluster_least 4
 
-# registers of a clock gate, each item {pin x y}, split at their widest gap until each cluster spans
-# little enough
+# Registers of a clock gate, each item {pin x y}, split at their widest gap until each cluster spans
+# little enough. A gap wider than a cluster's span is split whatever the count on either side: the
+# ninth pass's placement left order-FIFO rows with four registers in one channel and three in the
+# next, 110 um away, and such a cluster of seven kept one gate whose tree crossed a partition.
 proc split_registers {items} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$dx + $dy <= $::cluster_span || [llength $items] < 2 * $::cluster_least} {
+  if {$dx + $dy <= $::cluster_span || [llength $items] < 2} {
     return [list $items]
   }
   set axis [expr {$dx >= $dy ? 1 : 2}]
   set sorted [lsort -real -index $axis $items]
   set best {}
-  for {set k $::cluster_least} {$k <= [llength $sorted] - $::cluster_least} {incr k} {
+  for {set k 1} {$k < [llength $sorted]} {incr k} {
     set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted $k-1 $axis]}]
+    if {($k < $::cluster_least || [llength $sorted] - $k < $::cluster_least) && $gap <= $::cluster_span} {
+      continue
+    }
     if {$best eq "" || $gap > [lindex $best 0]} {
       set best [list $gap $k]
     }
+  }
+  if {$best eq ""} {
+    return [list $items]
   }
   set k [lindex $best 1]
   return [concat [split_registers [lrange $sorted 0 $k-1]] [split_registers [lrange $sorted $k end]]]
