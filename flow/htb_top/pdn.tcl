@@ -61,7 +61,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.072 -pitch $pitch -offset [expr {fmod($phase - 0.18 + $pitch, $pitch)}]
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 2.212 -pitch 5.0 -offset 2.5
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 4.712 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch $pitch -offset [expr {fmod($phase - 1.5 + $pitch, $pitch)}]
 add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.5
 
