@@ -69,13 +69,10 @@ puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitan
 
 # Hold on the global routes at both corners, in a session that has routed no net in detail. In the
 # sixth pass, in a session after the held route's detailed route, hold buffers stopped the tool in all
-# three places tried (runs/htb_top_closure.rst, Sixth pass). The margin is 20 ps rather than the clock
-# stage's 10: with 10 the ninth pass trial met hold on these routes (+7.6 ps) and missed it at FF on
-# the routed layout by up to 12.7 ps on four endpoints, the order FIFOs' rows capturing from their
-# staging registers and a scan input. The repair takes endpoints worst first at about 25 a minute, and
-# the ninth pass had 6,218 under 20 ps, so it stops after 600, where that pass's worst had reached
-# 14.7 ps (runs/htb_top_closure.rst, Ninth pass).
-repair_timing -hold -hold_margin 20 -max_iterations 600 -repair_tns 100 -verbose
+# three places tried (runs/htb_top_closure.rst, Sixth pass). The margin stays at the clock stage's 10 ps:
+# at 20 ps the ninth pass had 6,218 endpoints under it, which the repair takes one by one at about 30 a
+# minute, and -max_iterations did not stop it (runs/htb_top_closure.rst, Ninth pass, global route).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 spine_taps_off 1
