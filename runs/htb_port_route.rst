@@ -158,3 +158,129 @@ branch above is 295 ps. The other registers lie within 70 ps. The flat timing
 across both levels, where the skew target applies, was not run. The views
 were written from 6_final.odb with its SPEF, one corner a session, and were not
 read at the top here.
+
+Boundary budgets and port nets
+------------------------------
+
+Flat timing of both levels on extracted parasitics (the eighth pass, and
+the routed trial of a4a10f1) put a partition's hold delay cell on its own
+input port's net on both worst setup paths: ``u_port7/hold8757``
+(``HB4xp67``, ``cfg_addr[2]``) took 976.4 ps and ``u_port4/hold9402``
+(``rsp_data[49]``) 251.1 ps, since at the top each such pin ends a long
+wire from a small buffer, while the partition's own constraints drive it
+from a ``BUFx4`` with no wire. The top's sign-off, which reads the
+partition's Liberty views, saw -5 to -14 ps on the same layouts. The
+partition's repair now leaves every functional port net alone (dont-touch
+from the clock stage on), so that hold delay goes behind the port buffers;
+the scan ports, which meet their chains' first and last flops without a
+buffer, stay free.
+
+The boundary constraints now hold the budgets that flat timing of those
+two layouts gives (``make partition-budgets``, the latest arrival
+or earliest required time of the eight copies, rounded outward):
+
+.. list-table:: Partition boundary constraints (ps from the mean clock)
+   :header-rows: 1
+
+   * - group
+     - before
+     - now
+   * - ``host_req`` inputs, max / min
+     - 470 / 0
+     - 580 / -30
+   * - ``host_rsp_tready``, max
+     - 470
+     - 545
+   * - ``host_rsp`` outputs, max
+     - 470
+     - 535
+   * - ``rst_n``, max
+     - 706
+     - 840
+   * - ``rsp_valid``, max / min
+     - 706 / 30
+     - 760 / 110
+   * - ``rsp_data``, max / min
+     - 706 / 30
+     - 1,050 / 110
+   * - ``rsp_head_slot``, max
+     - 600
+     - 990
+   * - ``cfg`` inputs, min
+     - 30
+     - 5
+   * - ``cfg`` outputs, max
+     - 600
+     - 735
+   * - ``disp`` outputs, max
+     - 600
+     - 710
+   * - ``scan_in``, min (shift)
+     - 30
+     - 10
+
+The response inputs' early bound rises to the 115 ps that every copy
+sees, so that no hold delay sits on them, and the sign-off configuration
+takes that bound for ``rsp_*``. ``rsp_data`` cannot take the 1,067 ps
+that the eighth pass gives it: its pin buffer feeds the response
+registers directly, and what remains is the buffer (19 ps), the wire
+(11 ps), setup (31 ps), 28 ps of uncertainty and the clock's spread. It
+is held to 1,050 ps, so the top must deliver it 17 ps earlier on
+``u_port0``, the one limit where the budget check still finds the
+partition kinder. The response registers' gate, the earliest gated group,
+is delayed by one buffer (about 25 ps at SS) toward the middle of the
+registers' arrivals.
+
+Three runs of the partition from its clock stage (6 threads, on the
+placement of b3e9a95 with the new constraints) each failed one check:
+
+.. list-table:: Partition runs with the new boundary constraints
+   :header-rows: 1
+
+   * - run
+     - change
+     - sign-off
+   * - 1
+     - every signal port net kept, ``scan_in`` and ``scan_out`` free
+     - electrical: 30 SE pins over the slew limit (362 ps); hold in shift
+       at FF -7.3 ps on ``scan_in[0]``
+   * - 2
+     - ``scan_en`` free too, the ``func`` constraints' early bound on the
+       scan inputs 10 ps as in ``shift``
+     - setup +19.5 ps, hold +8.2 ps; electrical: 83 SE pins (536 ps)
+   * - 3
+     - no setup repair from ``scan_en`` in the flow
+     - setup, hold and electrical pass; clocks: 2 clock pins at 65.0 ps at
+       TT (limit 60)
+
+In runs 1 and 2 the flow's setup repair worked on the paths from
+``scan_en`` to the clock gates' test enables (-57.8 and -73.2 ps at
+global route, against -14.4 ps for b3e9a95), which no sign-off mode
+times, since both hold ``scan_en`` by case analysis; in run 2 it put a
+``BUFx2`` ahead of the ``BUFx10`` that drives 105 SE pins of the admission
+queue. Since run 3 the flow sets a setup false path from ``scan_en`` after
+reading the constraints at the clock stage, with that reason; the
+committed constraints and sign-off carry no such exception. Run 3's two
+clock pins are on one leaf of the policer's ``s4`` gate: a ``BUFx24`` at
+one end of 13 registers spanning 21 by 39 um.
+
+Clock gates on the tree's root
+------------------------------
+
+To shorten the partition's tree, which bounds the top's insertion, a trial
+hung the 19 clock gates on the root buffer of the tree that the builder
+gives them (two stages fewer on every gated branch) and trimmed the free
+registers' balancing buffers to match, at 3 threads on the same placement
+with the new boundary constraints. It signed off (SIGNOFF PASS), with
+register latency at SS on extraction 169.4 to 252.4 ps (mean 210.8)
+against 218.9 to 276.7 ps (mean 238.1) before, but skew over the
+registers rose from 57.8 to 83.1 ps at SS and from 49.0 to 68.9 ps at FF,
+over the partition's share of 60 ps, and hold at FF fell to +0.4 ps. The
+gates lose the balance that the builder had set between them: the
+``g_delay`` and output gates sit at 169 to 194 ps, the policer's ``h7``
+gate at 252 ps. A buffer ahead of each early gate (global route only)
+left 72.6 ps at SS. The change was not taken. Clustering the leaves at 30
+and 60 um gained 12 ps on estimates and lost it at global route, macro
+sink clustering at 20 / 150 stopped the tree builder (signal 6 in
+``SinkClustering::findBestMatching``), and no fanout limit made the
+tree later.

@@ -59,7 +59,7 @@ The ECO stage makes threshold-voltage swaps only, and hold and slew are repaired
 
 The flow at a4a10f1 times the held H-tree at 0.21 fF/um, which puts the clock stage's tap estimates within 5% of extraction (0.12 fF/um had them 20 to 27% early), gives far loads below the spine taps repeaters, pads free registers by leaf buffer as gated ones are by gate, and repairs slew a second time on the new global routes. A trial of it on the eighth pass's placement, routed and given its ECO, read setup -0.005 ns on 5 endpoints, hold -0.013 ns at FF on 4 endpoints, 27 slew misses, port skew met and clock slew 88.2 ps on 46 pins, and on the flow's extraction skew over both levels 108.8 ps at SS and 82.6 ps at FF with insertion 647.0 ps (runs/htb_top_closure.rst, sections Clock estimates against extraction and Ninth pass trial). The flow now also aims the spine 32 ps early and keeps it 25 ps inside the latest limit against the trial's extraction (c806300), repairs hold at global route with 20 ps margin instead of 10 (fcd3870) and tried M7 supply straps at 5 um pitch (6c19ead; IR estimate 3.08% and 2.87% on the sixth pass's placement). A ninth pass with all of it, from the floorplan, first broke at the clock stage: on its new placement a gate clone of seven order-FIFO registers spanned two channels 110 um apart, since clusters were split only into parts of four or more, and the spine trees read up to 494.8 ps below their taps on estimates. With gaps wider than a cluster's span always split (583349e), its clock stage reads skew over both levels 99.9 ps at SS and 88.9 ps at FF on estimates, insertion 611.4 ps. Its first global route then read 965 tracks of overflow and setup -289.9 ps (174 tracks and -121.4 ps for the same clock flow on the eighth pass's placement), so it was stopped and the grid went back to M7 straps at 10 um (a0d2573); the next pass starts from the eighth pass's floorplan (runs/htb_top_closure.rst, Ninth pass, clock stage).
 
-Flat timing of that trial on its sign-off parasitics read setup -93.7 ps at SS, hold -9.5 ps at FF on order-FIFO rows, insertion 664.7 ps and skew over both levels 107.2 ps at SS and 88.4 ps at FF. Its worst setup path, like the eighth pass's, ends behind a hold delay cell that the partition's repair had put on its own input port's net (251.1 ps there, 976.4 ps on the eighth pass's `cfg_addr[2]`), which the top's sign-off with the partition's views does not see (runs/htb_top_closure.rst, Flat timing of the trial). The ninth pass continues from the eighth pass's floorplan with the flow of ab49794; its global route, with hold repaired at 10 ps since a 20 ps margin put 6,218 endpoints under repair, ended at setup +4.3 ps and hold +9.9 ps with 23 slew misses (3c76c2c; runs/htb_top_closure.rst, Ninth pass, global route), and the pass has not yet been signed off.
+Flat timing of that trial on its sign-off parasitics read setup -93.7 ps at SS, hold -9.5 ps at FF on order-FIFO rows, insertion 664.7 ps and skew over both levels 107.2 ps at SS and 88.4 ps at FF. Its worst setup path, like the eighth pass's, ends behind a hold delay cell that the partition's repair had put on its own input port's net (251.1 ps there, 976.4 ps on the eighth pass's `cfg_addr[2]`), which the top's sign-off with the partition's views does not see (runs/htb_top_closure.rst, Flat timing of the trial). The ninth pass continues from the eighth pass's floorplan with the flow of ab49794; its global route, with hold repaired at 10 ps since a 20 ps margin put 6,218 endpoints under repair, ended at setup +4.3 ps and hold +9.9 ps with 23 slew misses (3c76c2c; runs/htb_top_closure.rst, Ninth pass, global route), and its detailed route stopped at its cap of eight iterations with 18 violations. Its `signoff` run (3c76c2c, in `runs/signoff.csv`) ended SIGNOFF FAIL on 11 M3 routing markers and 4 shorts from those violations, with setup -0.019 ns, 40 slew misses and clock slew 130.8 ps open, and flat timing read setup -108.2 ps, insertion 686.6 ps and skew 146.8 ps, worse than the trial: the spine trees again ran up to 60 ps later on extraction than on the clock stage's estimates (runs/htb_top_closure.rst, Ninth pass, routed). The eighth pass stays the reference for the figures in `signoff/pending`.
 
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
