@@ -170,12 +170,13 @@ input port's net on both worst setup paths: ``u_port7/hold8757``
 wire from a small buffer, while the partition's own constraints drive it
 from a ``BUFx4`` with no wire. The top's sign-off, which reads the
 partition's Liberty views, saw -5 to -14 ps on the same layouts. The
-partition's repair now leaves every functional port net alone (dont-touch
-from the clock stage on), so that hold delay goes behind the port buffers;
+partition's repair was changed to leave every functional port net alone
+(dont-touch from the clock stage on), so that hold delay goes behind the
+port buffers;
 the scan ports, which meet their chains' first and last flops without a
 buffer, stay free.
 
-The boundary constraints now hold the budgets that flat timing of those
+The boundary constraints were set to the budgets that flat timing of those
 two layouts gives (``make partition-budgets``, the latest arrival
 or earliest required time of the eight copies, rounded outward):
 
@@ -258,11 +259,14 @@ In runs 1 and 2 the flow's setup repair worked on the paths from
 global route, against -14.4 ps for b3e9a95), which no sign-off mode
 times, since both hold ``scan_en`` by case analysis; in run 2 it put a
 ``BUFx2`` ahead of the ``BUFx10`` that drives 105 SE pins of the admission
-queue. Since run 3 the flow sets a setup false path from ``scan_en`` after
+queue. From run 3 on, the flow sets a setup false path from ``scan_en`` after
 reading the constraints at the clock stage, with that reason; the
 committed constraints and sign-off carry no such exception. Run 3's two
 clock pins are on one leaf of the policer's ``s4`` gate: a ``BUFx24`` at
 one end of 13 registers spanning 21 by 39 um.
+
+These changes stand on the branch ``port10`` (528ffae) and are not in
+the flow of the main line until a run of them signs off.
 
 Clock gates on the tree's root
 ------------------------------
