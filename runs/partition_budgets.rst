@@ -12,99 +12,99 @@
      - tightest copy
    * - cfg
      - input
-     - 696.2
+     - 652.0
      - 706
-     - 6.0
+     - 7.1
      - 30
-     - u_port7, u_port0
+     - u_port7, u_port4
    * - cfg
      - output
-     - 730.8
+     - 650.1
      - 600
-     - 81.4
+     - 80.4
      - 0
      - u_port7, u_port5
    * - disp
      - input
-     - 395.9
+     - 370.8
      - 706
-     - 43.1
+     - 43.7
      - 30
-     - u_port7, u_port0
+     - u_port3, u_port4
    * - disp
      - output
-     - 627.7
+     - 728.3
      - 600
-     - 5.5
+     - 44.7
      - 0
-     - u_port4, u_port6
+     - u_port1, u_port1
    * - host_req
      - input
-     - 576.2
+     - 572.9
      - 470
-     - -26.2
+     - -27.3
      - 0
      - u_port1, u_port2
    * - host_req
      - output
-     - 452.6
+     - 440.1
      - 470
-     - 82.2
+     - 82.9
+     - 0
+     - u_port3, u_port0
+   * - host_rsp
+     - input
+     - 541.4
+     - 470
+     - 1.3
+     - 0
+     - u_port4, u_port3
+   * - host_rsp
+     - output
+     - 533.2
+     - 470
+     - 85.9
      - 0
      - u_port3, u_port4
-   * - host_rsp
-     - input
-     - 541.6
-     - 470
-     - 3.4
-     - 0
-     - u_port5, u_port3
-   * - host_rsp
-     - output
-     - 528.6
-     - 470
-     - 81.9
-     - 0
-     - u_port2, u_port4
    * - init_done
      - output
-     - 297.7
+     - 358.1
      - 600
-     - 47.9
+     - 45.3
      - 0
-     - u_port7, u_port5
+     - u_port7, u_port1
    * - rsp
      - input
-     - 1067.4
+     - 1069.0
      - 706
-     - 116.2
+     - 80.3
      - 30
      - u_port0, u_port7
    * - rsp_head_slot
      - output
-     - 985.4
+     - 996.3
      - 600
-     - 162.6
+     - 104.8
      - 0
-     - u_port0, u_port7
+     - u_port4, u_port3
    * - rst_n
      - input
-     - 798.1
+     - 722.2
      - 706
-     - 267.4
+     - 262.6
      - 30
-     - u_port3, u_port0
+     - u_port7, u_port0
    * - scan
      - input
-     - 4503.5
+     - 4565.1
      - 5000
-     - 14.6
+     - 13.4
      - 30
      - u_port7, u_port0
    * - scan
      - output
-     - 4430.9
+     - 4418.7
      - 5000
-     - 193.9
+     - 216.4
      - 0
      - u_port7, u_port0
