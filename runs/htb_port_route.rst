@@ -265,6 +265,11 @@ committed constraints and sign-off carry no such exception. Run 3's two
 clock pins are on one leaf of the policer's ``s4`` gate: a ``BUFx24`` at
 one end of 13 registers spanning 21 by 39 um.
 
+A fourth run that also moved a leaf buffer lying over 10 um from the
+centre of its registers gave the same clock stage (124 buffers moved, as
+before) and the same two pins at 65.0 ps, so the rule did not reach that
+leaf; it was not kept, and the leaf's cause is not yet found.
+
 These changes stand on the branch ``port10`` (528ffae) and are not in
 the flow of the main line until a run of them signs off.
 

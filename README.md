@@ -61,6 +61,8 @@ The flow at a4a10f1 times the held H-tree at 0.21 fF/um, which puts the clock st
 
 Flat timing of that trial on its sign-off parasitics read setup -93.7 ps at SS, hold -9.5 ps at FF on order-FIFO rows, insertion 664.7 ps and skew over both levels 107.2 ps at SS and 88.4 ps at FF. Its worst setup path, like the eighth pass's, ends behind a hold delay cell that the partition's repair had put on its own input port's net (251.1 ps there, 976.4 ps on the eighth pass's `cfg_addr[2]`), which the top's sign-off with the partition's views does not see (runs/htb_top_closure.rst, Flat timing of the trial). The ninth pass continues from the eighth pass's floorplan with the flow of ab49794; its global route, with hold repaired at 10 ps since a 20 ps margin put 6,218 endpoints under repair, ended at setup +4.3 ps and hold +9.9 ps with 23 slew misses (3c76c2c; runs/htb_top_closure.rst, Ninth pass, global route), and its detailed route stopped at its cap of eight iterations with 18 violations. Its `signoff` run (3c76c2c, in `runs/signoff.csv`) ended SIGNOFF FAIL on 11 M3 routing markers and 4 shorts from those violations, with setup -0.019 ns, 40 slew misses and clock slew 130.8 ps open, and flat timing read setup -108.2 ps, insertion 686.6 ps and skew 146.8 ps, worse than the trial: the spine trees again ran up to 60 ps later on extraction than on the clock stage's estimates (runs/htb_top_closure.rst, Ninth pass, routed). The eighth pass stays the reference for the figures in `signoff/pending`.
 
+The partition's boundary constraints were set to the tightest copy's budgets from flat timing, and its repair kept off its functional port nets so that no hold delay cell ends a top-level wire; on the branch `port10` (528ffae) the partition's run passes every check but clocks (2 clock pins at 65.0 ps at TT against 60), so the change is not yet in the main flow (runs/htb_port_route.rst, Boundary budgets and port nets).
+
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
 RTL freeze is declared. An RTL change needs a reason from a report, a review or a failing test. Two changes were made since, each asked for by an rtl check: the policer's pipeline registers no longer hold constant or repeated bits (b17270e, from the partition's check), and three unpacked register arrays of the top became packed arrays (bd81dd8, from the top's check, which paired the flops of Yosys's regrouped memories with the wrong RTL bits). The bench passes 16 of 16 runs and coverage passes at bd81dd8.
