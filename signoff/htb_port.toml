@@ -39,6 +39,14 @@ output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
+# the response crossbar delivers rsp_data and rsp_valid no earlier than 115 ps after the mean clock on any copy
+[[timing.port]]
+name = "rsp_*"
+input_ns = [0.110, 0.706]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
 [[timing.port]]
 name = "*"
 input_ns = [0.030, 0.706]

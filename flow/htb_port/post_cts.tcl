@@ -4,6 +4,27 @@ set_max_fanout 100000 [current_design]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# the response registers are the earliest of the gated groups, and the response crossbar delivers rsp_data up to
+# 1,067 ps after the mean clock; their gate's tree is delayed by one buffer (about 25 ps at SS), which brings them
+# to the middle of the registers' arrivals
+set gate_net [[[$block findInst u_reorder.u_response_gate.u_icg] findITerm GCLK] getNet]
+foreach iterm [$gate_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [$iterm getInst]
+  }
+}
+set delay [odb::dbInst_create $block [$root getMaster] response_clock_delay]
+lassign [$root getLocation] x y
+$delay setLocation $x $y
+$delay setPlacementStatus PLACED
+set delayed_net [odb::dbNet_create $block response_clock_delayed]
+$delayed_net setSigType CLOCK
+[$root findITerm A] disconnect
+[$root findITerm A] connect $delayed_net
+[$delay findITerm A] connect $gate_net
+[$delay findITerm Y] connect $delayed_net
+puts "cts: [$root getName] delayed by one buffer"
+
 # the tree builder leaves some last-level buffers at the points of its h-tree, outside the registers that
 # they drive (over 30 um away on the scattered policer history registers), and the long leaf wires then break
 # the clock slew limit; such a buffer moves to the centre of its registers
@@ -234,11 +255,30 @@ global_connect
 set ::clock_tree_built 1
 set ::env(HTB_SCAN_FREE) 1
 read_sdc $::env(PORT_FUNC_SDC)
+# The flow leaves scan_en free so that the shift paths get hold repair, but both sign-off modes hold it by case
+# analysis (0 in func, 1 in shift), so no mode times a transition of it. Setup repair on its paths to the
+# clock gates' test enables (-73 ps at global route) put a BUFx2 ahead of a BUFx10 on the scan-enable tree and
+# left 83 SE pins over the slew limit, so the flow does not repair their setup.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # an sram input needs 50 ps of hold, which one delay cell gives in place of several buffers; the platform
 # bars the delay cells along with the other small cells
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# the nets of the ports are kept from repair here and at global route, so that hold delay goes behind the port
+# buffers; at the top such a net ends a long wire from a small buffer, and a delay cell there took up to 976 ps
+# the scan ports stay free: the chains meet their first and last flops with no buffer, and held scan_en left
+# setup repair working on its test-enable paths, which no mode times, until 30 SE pins broke the slew limit
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match scan_* [$bterm getName]]} {
+    $net setDoNotTouch 1
+    incr held_ports
+  }
+}
+puts "cts: $held_ports port nets kept from repair"
 
 repair_timing_helper
 detailed_placement
