@@ -65,6 +65,73 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $moved last-level clock buffers moved to the centre of their registers"
 
+# a last-level buffer whose registers spread over more than 40 um (half perimeter of their box) drives long
+# leaf wires that break the clock slew limit once routed, though it sits at their centre: in the third
+# boundary run clkbuf_leaf_19_u_policer.s4_clk (BUFx24, twelve registers over 20 x 39 um, 37 ps on estimates)
+# gave 65 ps at TT; such a buffer keeps the half of its registers below the median along the longer side of
+# the box, and a copy of it on the same input drives the other half from their centre
+proc register_clock_pins {net} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
+        && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+      lappend pins $load
+    }
+  }
+  return $pins
+}
+proc pin_centre {pins master} {
+  set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]]
+}
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set pins [register_clock_pins $output_net]
+  if {[llength $pins] < 4} {
+    continue
+  }
+  set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 40 * $dbu} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  set kept [lrange $sorted 0 [expr {$half - 1}]]
+  set moved_pins [lrange $sorted $half end]
+
+  set master [$inst getMaster]
+  set copy [odb::dbInst_create $block $master [$inst getName]_split]
+  set copy_net [odb::dbNet_create $block [$output_net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach pin $moved_pins {
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  $copy setLocation {*}[pin_centre $moved_pins $master]
+  $copy setPlacementStatus PLACED
+  $inst setLocation {*}[pin_centre $kept $master]
+  puts [format "cts: %s split, %d registers over %.1f x %.1f um, %d to its copy" [$inst getName] \
+    [llength $pins] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [llength $moved_pins]]
+  incr split
+}
+puts "cts: $split last-level clock buffers split"
+
 # buffers of the tree above the clock gates, and the leaves among them that drive registers
 set free_nets [list [[$block findBTerm clk] getNet]]
 set leaves {}
