@@ -34,6 +34,20 @@ set_load 2 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The boundary is timed from the register nearest the mean clock arrival. Sign-off reads this file once per
+# corner and picks that register for the corner alone; the flow's sessions hold the slow and the fast corner
+# together, and pick one register for both, which at FF arrived 9.9 ps later than sign-off's (port10 run 5:
+# +5.5 ps of hold on cfg_addr[5] in the flow, -4.4 ps at sign-off, and rsp_head_slot[0] -9.2 ps of setup).
+# The flow reads this file with HTB_BOUNDARY_MARGIN set, and then times each boundary path that much harder
+# on both sides; sign-off and the timing views read it without.
+if {[info exists ::env(HTB_BOUNDARY_MARGIN)]} {
+  set boundary_margin $::env(HTB_BOUNDARY_MARGIN)
+} else {
+  set boundary_margin 0
+}
+proc boundary_late {value} { expr {$value + $::boundary_margin} }
+proc boundary_early {value} { expr {$value - $::boundary_margin} }
+
 set host_request_inputs [get_ports {host_req_tvalid host_req_tdata[*]}]
 set host_response_inputs [get_ports {host_rsp_tready}]
 set host_request_outputs [get_ports {host_req_tready}]
@@ -55,54 +69,54 @@ set config_outputs [get_ports {cfg_done cfg_rdata[*]}]
 # the top grants 420 ps outside its pins and its port buffer and wire take about 50 ps more, but the copies
 # farthest from their pins receive requests up to 576 ps and response ready up to 542 ps after the mean clock,
 # and must deliver responses 529 ps before it; a request can arrive 26 ps before the clock on u_port2
-set_input_delay {*}$outside -max 580 $host_request_inputs
-set_input_delay {*}$outside -min -30 $host_request_inputs
-set_input_delay {*}$outside -max 545 $host_response_inputs
-set_input_delay {*}$outside -min 0 $host_response_inputs
-set_output_delay {*}$outside -max 470 $host_request_outputs
-set_output_delay {*}$outside -min 0 $host_request_outputs
-set_output_delay {*}$outside -max 535 $host_response_outputs
-set_output_delay {*}$outside -min 0 $host_response_outputs
+set_input_delay {*}$outside -max [boundary_late 580] $host_request_inputs
+set_input_delay {*}$outside -min [boundary_early -30] $host_request_inputs
+set_input_delay {*}$outside -max [boundary_late 545] $host_response_inputs
+set_input_delay {*}$outside -min [boundary_early 0] $host_response_inputs
+set_output_delay {*}$outside -max [boundary_late 470] $host_request_outputs
+set_output_delay {*}$outside -min [boundary_early 0] $host_request_outputs
+set_output_delay {*}$outside -max [boundary_late 535] $host_response_outputs
+set_output_delay {*}$outside -min [boundary_early 0] $host_response_outputs
 
 # spine ports
 # the spine has no register stage, so its repeaters deliver 0.6 of the cycle after the top's clock (706 ps) and a
 # registered output crosses the spine to the top's registers in about half a cycle (600 ps)
 # port_id is tied at the top and is timed like a spine input
-set_input_delay {*}$outside -max 706 $spine_inputs
-set_input_delay {*}$outside -min 30 $spine_inputs
-set_output_delay {*}$outside -max 600 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_input_delay {*}$outside -max [boundary_late 706] $spine_inputs
+set_input_delay {*}$outside -min [boundary_early 30] $spine_inputs
+set_output_delay {*}$outside -max [boundary_late 600] $spine_outputs
+set_output_delay {*}$outside -min [boundary_early 0] $spine_outputs
 
 # the reset tree's last register reaches the copies up to 837 ps after their mean clock
-set_input_delay {*}$outside -max 840 $reset_inputs
-set_input_delay {*}$outside -min 30 $reset_inputs
+set_input_delay {*}$outside -max [boundary_late 840] $reset_inputs
+set_input_delay {*}$outside -min [boundary_early 30] $reset_inputs
 
 # the response crossbar delivers rsp_valid up to 756 ps and rsp_data up to 1,067 ps after the mean clock, and
 # neither before 115 ps on any copy; the early bound is kept there, since hold delay on these pins costs the top's
 # setup
 # rsp_data is held to 1,050 ps, the most that its pin buffer and the setup of the response registers leave at SS,
 # so the top must deliver it 17 ps earlier on u_port0
-set_input_delay {*}$outside -max 760 $response_valid
-set_input_delay {*}$outside -min 110 $response_valid
-set_input_delay {*}$outside -max 1050 $response_inputs
-set_input_delay {*}$outside -min 110 $response_inputs
-set_output_delay {*}$outside -max 990 $response_outputs
-set_output_delay {*}$outside -min 0 $response_outputs
+set_input_delay {*}$outside -max [boundary_late 760] $response_valid
+set_input_delay {*}$outside -min [boundary_early 110] $response_valid
+set_input_delay {*}$outside -max [boundary_late 1050] $response_inputs
+set_input_delay {*}$outside -min [boundary_early 110] $response_inputs
+set_output_delay {*}$outside -max [boundary_late 990] $response_outputs
+set_output_delay {*}$outside -min [boundary_early 0] $response_outputs
 
 # configuration writes reach the nearest copies 6 ps after their mean clock, and reads must leave 731 ps
-set_input_delay {*}$outside -max 706 $config_inputs
-set_input_delay {*}$outside -min 5 $config_inputs
-set_output_delay {*}$outside -max 735 $config_outputs
-set_output_delay {*}$outside -min 0 $config_outputs
+set_input_delay {*}$outside -max [boundary_late 706] $config_inputs
+set_input_delay {*}$outside -min [boundary_early 5] $config_inputs
+set_output_delay {*}$outside -max [boundary_late 735] $config_outputs
+set_output_delay {*}$outside -min [boundary_early 0] $config_outputs
 
 # dispatch data must leave 708 ps for the request crossbar on the farthest copy
-set_output_delay {*}$outside -max 710 $dispatch_outputs
-set_output_delay {*}$outside -min 0 $dispatch_outputs
+set_output_delay {*}$outside -max [boundary_late 710] $dispatch_outputs
+set_output_delay {*}$outside -min [boundary_early 0] $dispatch_outputs
 
 # scan ports
 # the early bound is the shift mode's, so that the flow, which repairs in this mode with scan_en free, gives
 # the chains' first flops the hold that the nearest copy needs
-set_input_delay {*}$outside -max 706 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 10 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [boundary_late 706] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min [boundary_early 10] [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max [boundary_late 600] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min [boundary_early 0] [get_ports {scan_out[*]}]

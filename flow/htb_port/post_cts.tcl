@@ -321,6 +321,10 @@ global_connect
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 set ::env(HTB_SCAN_FREE) 1
+# the constraints time the boundary 10 ps harder on both sides in the flow, since the flow's sessions pick
+# another register for the mean clock than sign-off does (the constraints say why); the delays so read are
+# written into the stage's constraints, which the later stages read
+set ::env(HTB_BOUNDARY_MARGIN) 10
 read_sdc $::env(PORT_FUNC_SDC)
 # The flow leaves scan_en free so that the shift paths get hold repair, but both sign-off modes hold it by case
 # analysis (0 in func, 1 in shift), so no mode times a transition of it. Setup repair on its paths to the
