@@ -40,10 +40,16 @@ def constraints(path):
     hold = float(re.search(r"^set_clock_uncertainty -hold (\S+)", text, re.M).group(1))
     lists = {name: patterns.split() for name, patterns in re.findall(r"^set (\w+) \[get_ports \{(.*?)\}\]", text, re.M)}
     delays = []
-    pattern = r"^set_(input|output)_delay \{\*\}\$outside -(max|min) (\S+) (?:\$(\w+)|\[get_ports \{(.*?)\}\])"
-    for kind, bound, value, name, patterns in re.findall(pattern, text, re.M):
+    # a value may stand in the flow's margin call, which sign-off reads as the value itself
+    pattern = (r"^set_(input|output)_delay \{\*\}\$outside -(max|min) "
+               r"(?:\[boundary_(?:late|early) (-?[0-9.]+)\]|(-?[0-9.]+)) (?:\$(\w+)|\[get_ports \{(.*?)\}\])")
+    for kind, bound, margined, value, name, patterns in re.findall(pattern, text, re.M):
+        value = margined or value
         ports = lists[name] if name else patterns.split()
         delays.append((kind, bound, float(value), ports))
+    written = len(re.findall(r"^set_(?:input|output)_delay ", text, re.M))
+    if written != len(delays):
+        raise SystemExit(f"partition_budgets: {path}: {written - len(delays)} of {written} port delays not read")
     return period, setup, hold, delays
 
 
