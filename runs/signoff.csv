@@ -3,18 +3,18 @@ htb_port,bench_cycles,4897
 htb_port,bench_dispatched_per_cycle,3.976
 htb_port,bench_policed_per_cycle,8
 htb_port,bench_responses_per_cycle,3.973
-htb_port,cell_area_um2,4516.87
+htb_port,cell_area_um2,4521.96
 htb_port,core_area_um2,10749.5
 htb_port,die_area_um2,11202.1
 htb_port,excepted_endpoints,0
 htb_port,exceptions,2
-htb_port,hold_slack_ns,0.008234
+htb_port,hold_slack_ns,0.007792
 htb_port,period_ns,1.176
-htb_port,power_mw,58.3014
-htb_port,setup_slack_ns,0.043316
+htb_port,power_mw,58.2504
+htb_port,setup_slack_ns,0.001231
 htb_port,synth_cells,27253
 htb_port,timed_endpoints,20262
-htb_port,wire_length_um,187806
+htb_port,wire_length_um,185811
 htb_top,bench_cycles,4897
 htb_top,bench_dispatched_per_cycle,3.976
 htb_top,bench_policed_per_cycle,8
