@@ -4,6 +4,27 @@ set_max_fanout 100000 [current_design]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# the response registers are the earliest of the gated groups, and the response crossbar delivers rsp_data up to
+# 1,067 ps after the mean clock; their gate's tree is delayed by one buffer (about 25 ps at SS), which brings them
+# to the middle of the registers' arrivals
+set gate_net [[[$block findInst u_reorder.u_response_gate.u_icg] findITerm GCLK] getNet]
+foreach iterm [$gate_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [$iterm getInst]
+  }
+}
+set delay [odb::dbInst_create $block [$root getMaster] response_clock_delay]
+lassign [$root getLocation] x y
+$delay setLocation $x $y
+$delay setPlacementStatus PLACED
+set delayed_net [odb::dbNet_create $block response_clock_delayed]
+$delayed_net setSigType CLOCK
+[$root findITerm A] disconnect
+[$root findITerm A] connect $delayed_net
+[$delay findITerm A] connect $gate_net
+[$delay findITerm Y] connect $delayed_net
+puts "cts: [$root getName] delayed by one buffer"
+
 # the tree builder leaves some last-level buffers at the points of its h-tree, outside the registers that
 # they drive (over 30 um away on the scattered policer history registers), and the long leaf wires then break
 # the clock slew limit; such a buffer moves to the centre of its registers
@@ -43,6 +64,73 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "cts: $moved last-level clock buffers moved to the centre of their registers"
+
+# a last-level buffer whose registers spread over more than 40 um (half perimeter of their box) drives long
+# leaf wires that break the clock slew limit once routed, though it sits at their centre: in the third
+# boundary run clkbuf_leaf_19_u_policer.s4_clk (BUFx24, twelve registers over 20 x 39 um, 37 ps on estimates)
+# gave 65 ps at TT; such a buffer keeps the half of its registers below the median along the longer side of
+# the box, and a copy of it on the same input drives the other half from their centre
+proc register_clock_pins {net} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
+        && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+      lappend pins $load
+    }
+  }
+  return $pins
+}
+proc pin_centre {pins master} {
+  set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]]
+}
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set pins [register_clock_pins $output_net]
+  if {[llength $pins] < 4} {
+    continue
+  }
+  set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 40 * $dbu} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  set kept [lrange $sorted 0 [expr {$half - 1}]]
+  set moved_pins [lrange $sorted $half end]
+
+  set master [$inst getMaster]
+  set copy [odb::dbInst_create $block $master [$inst getName]_split]
+  set copy_net [odb::dbNet_create $block [$output_net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach pin $moved_pins {
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  $copy setLocation {*}[pin_centre $moved_pins $master]
+  $copy setPlacementStatus PLACED
+  $inst setLocation {*}[pin_centre $kept $master]
+  puts [format "cts: %s split, %d registers over %.1f x %.1f um, %d to its copy" [$inst getName] \
+    [llength $pins] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [llength $moved_pins]]
+  incr split
+}
+puts "cts: $split last-level clock buffers split"
 
 # buffers of the tree above the clock gates, and the leaves among them that drive registers
 set free_nets [list [[$block findBTerm clk] getNet]]
@@ -233,12 +321,35 @@ global_connect
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 set ::env(HTB_SCAN_FREE) 1
+# the constraints time the boundary 10 ps harder on both sides in the flow, since the flow's sessions pick
+# another register for the mean clock than sign-off does (the constraints say why); the delays so read are
+# written into the stage's constraints, which the later stages read
+set ::env(HTB_BOUNDARY_MARGIN) 10
 read_sdc $::env(PORT_FUNC_SDC)
+# The flow leaves scan_en free so that the shift paths get hold repair, but both sign-off modes hold it by case
+# analysis (0 in func, 1 in shift), so no mode times a transition of it. Setup repair on its paths to the
+# clock gates' test enables (-73 ps at global route) put a BUFx2 ahead of a BUFx10 on the scan-enable tree and
+# left 83 SE pins over the slew limit, so the flow does not repair their setup.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # an sram input needs 50 ps of hold, which one delay cell gives in place of several buffers; the platform
 # bars the delay cells along with the other small cells
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# the nets of the ports are kept from repair here and at global route, so that hold delay goes behind the port
+# buffers; at the top such a net ends a long wire from a small buffer, and a delay cell there took up to 976 ps
+# the scan ports stay free: the chains meet their first and last flops with no buffer, and held scan_en left
+# setup repair working on its test-enable paths, which no mode times, until 30 SE pins broke the slew limit
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match scan_* [$bterm getName]]} {
+    $net setDoNotTouch 1
+    incr held_ports
+  }
+}
+puts "cts: $held_ports port nets kept from repair"
 
 repair_timing_helper
 detailed_placement
