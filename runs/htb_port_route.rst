@@ -232,8 +232,8 @@ partition kinder. The response registers' gate, the earliest gated group,
 is delayed by one buffer (about 25 ps at SS) toward the middle of the
 registers' arrivals.
 
-Three runs of the partition from its clock stage (6 threads, on the
-placement of b3e9a95 with the new constraints) each failed one check:
+Six runs of the partition from its clock stage (6 threads, on the
+placement of b3e9a95 with the new constraints) led to sign-off:
 
 .. list-table:: Partition runs with the new boundary constraints
    :header-rows: 1
@@ -253,6 +253,16 @@ placement of b3e9a95 with the new constraints) each failed one check:
      - no setup repair from ``scan_en`` in the flow
      - setup, hold and electrical pass; clocks: 2 clock pins at 65.0 ps at
        TT (limit 60)
+   * - 4
+     - a leaf buffer over 10 um from its registers' centre moved there
+     - as run 3 (the rule reached no new buffer); not kept
+   * - 5
+     - leaf buffers whose registers spread over 40 um split in two
+     - clocks pass (38.6 ps); slack: hold at FF -4.4 ps on 39 ``cfg``
+       inputs, setup -9.2 ps on ``rsp_head_slot[0]``
+   * - 6
+     - the flow times the boundary 10 ps harder on both sides
+     - SIGNOFF PASS, 27 checks (7c7abdf, recorded at 324f91f)
 
 In runs 1 and 2 the flow's setup repair worked on the paths from
 ``scan_en`` to the clock gates' test enables (-57.8 and -73.2 ps at
@@ -261,17 +271,46 @@ times, since both hold ``scan_en`` by case analysis; in run 2 it put a
 ``BUFx2`` ahead of the ``BUFx10`` that drives 105 SE pins of the admission
 queue. From run 3 on, the flow sets a setup false path from ``scan_en`` after
 reading the constraints at the clock stage, with that reason; the
-committed constraints and sign-off carry no such exception. Run 3's two
-clock pins are on one leaf of the policer's ``s4`` gate: a ``BUFx24`` at
-one end of 13 registers spanning 21 by 39 um.
+committed constraints and sign-off carry no such exception.
 
-A fourth run that also moved a leaf buffer lying over 10 um from the
-centre of its registers gave the same clock stage (124 buffers moved, as
-before) and the same two pins at 65.0 ps, so the rule did not reach that
-leaf; it was not kept, and the leaf's cause is not yet found.
+Run 3's two clock pins are on one leaf of the policer's ``s4`` gate,
+``clkbuf_leaf_19_u_policer.s4_clk`` (``BUFx24``). The buffer sits at the
+centre of its twelve registers (18.7, 20.9 um against 19.7, 20.8 um), but
+they spread over 20.5 by 39.1 um: nine lie within 11 um of it, two 16 um
+east and one 29 um north, and the routed leaf wire gave those pins 65 ps
+at TT against 37 ps on the clock stage's estimate. Run 4's rule passed over
+the buffer, which drives one of the tree builder's dummy loads besides its
+registers, and would not have moved it far. From run 5 on, the clock stage
+splits any last-level buffer whose registers spread over 40 um (half
+perimeter of their box): it keeps the half of its registers below the
+median along the longer side, and a copy on the same input drives the
+other half from their centre. Six leaves were split (the ``s4``, ``s5``,
+``s6`` and ``h7`` gates of the policer and one ``g_delay`` stage), and the
+worst clock slew at TT fell to 38.6 ps.
 
-These changes stand on the branch ``port10`` (528ffae) and are not in
-the flow of the main line until a run of them signs off.
+Run 5's slack misses came from the register that the constraints take as
+the mean clock (``at_mean_arrival``). Sign-off reads the constraints once
+for each corner and picks the register nearest that corner's mean; the
+flow's sessions hold the slow and the fast corner together and pick one
+register for both. In run 5 the flow timed the boundary from
+``u_policer.h8_count[36]`` and sign-off at FF from
+``u_reorder.slot_state[85]``, 9.9 ps earlier, so ``cfg_addr[5]`` read
++5.5 ps of hold in the flow's final report and -4.4 ps at sign-off on the
+same parasitics (both extractions give -4.37 ps with sign-off's
+register). The constraints now take a margin from ``HTB_BOUNDARY_MARGIN``,
+which the clock stage sets to 10 ps before it reads them: every port's
+late bound rises and its early bound falls by that much in the flow, and
+the stage's written constraints carry the delays to the later stages.
+Sign-off and the timing views read the file without the variable.
+
+Run 6 (7c7abdf) signed off with SIGNOFF PASS and 27 checks, recorded in
+``runs/signoff.csv``: setup +0.001 ns at SS (an inner policer path,
+``s5_loop`` to ``s6_count[63]``), hold +0.008 ns at FF, register skew
+46.6 ps, port skew 24.9 ps, clock slew 38.6 ps at TT, IR 0.81% / 0.71%,
+power 58.25 mW. Its synthesis and placement are those of b3e9a95; a
+build from a clean checkout places against the new constraints and has
+not been run. The partition of run 4 (528ffae) was copied before run 5
+for the tenth top pass.
 
 Clock gates on the tree's root
 ------------------------------

@@ -19,11 +19,11 @@ Figures come from the runs named beside them. The partition's come from its whol
 | mutants caught, all modules (top draw) | 26 of 30 | 27 of 30, 19 of 20 control | top signoff run, 360ce47 |
 | mutants caught, partition draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff htb_port, b17270e |
 | coverage, lines and branches | 90% | 99.8%, 99.3% (partition); 99.3%, 98.7% (top) | signoff, b17270e and 2432cc3; in CI |
-| partition setup slack, SS with OCV, routed | 0 or more | +0.043 ns | signoff htb_port on the rebuild at b3e9a95 (side 105.84 um) |
+| partition setup slack, SS with OCV, routed | 0 or more | +0.001 ns | signoff htb_port, run 6 of the boundary budgets (7c7abdf, recorded at 324f91f) on the placement of b3e9a95 |
 | partition hold slack, FF, routed | 0 or more | +0.008 ns | same run |
-| partition whole signoff run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the rebuild at b3e9a95; the fifth pass's partition at 4396632 failed electrical on one net (340 ps against 320), which the slew margin of b3e9a95 repairs | signoff htb_port, b3e9a95 (built in a clean tree at 4 threads) and 4396632 |
-| partition clock slew at typical | 60 ps | 34 ps | same run |
-| partition clock skew, port skew | 60 ps below the tap (plan), 58.8 ps | 57.8 ps, 28.7 ps | same run |
+| partition whole signoff run | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable outside the checkout); the rebuild at b3e9a95, on which the top passes up to the ninth are built, passed with 28 | signoff htb_port, 7c7abdf (recorded at 324f91f) and b3e9a95 |
+| partition clock slew at typical | 60 ps | 38.6 ps | signoff htb_port, 7c7abdf |
+| partition clock skew, port skew | 60 ps below the tap (plan), 58.8 ps | 46.6 ps, 24.9 ps | same run |
 | partition static IR drop | 1.0% (its share) | 0.81% | same run |
 | partition hold buffers, SLVT cells | under 10% of area, at most 25% of cells | 7.16%, 9.6% | `make design-targets-port`, b17270e |
 | partition DRC | clean | 0 | signoff htb_port, b17270e |
@@ -61,7 +61,7 @@ The flow at a4a10f1 times the held H-tree at 0.21 fF/um, which puts the clock st
 
 Flat timing of that trial on its sign-off parasitics read setup -93.7 ps at SS, hold -9.5 ps at FF on order-FIFO rows, insertion 664.7 ps and skew over both levels 107.2 ps at SS and 88.4 ps at FF. Its worst setup path, like the eighth pass's, ends behind a hold delay cell that the partition's repair had put on its own input port's net (251.1 ps there, 976.4 ps on the eighth pass's `cfg_addr[2]`), which the top's sign-off with the partition's views does not see (runs/htb_top_closure.rst, Flat timing of the trial). The ninth pass continues from the eighth pass's floorplan with the flow of ab49794; its global route, with hold repaired at 10 ps since a 20 ps margin put 6,218 endpoints under repair, ended at setup +4.3 ps and hold +9.9 ps with 23 slew misses (3c76c2c; runs/htb_top_closure.rst, Ninth pass, global route), and its detailed route stopped at its cap of eight iterations with 18 violations. Its `signoff` run (3c76c2c, in `runs/signoff.csv`) ended SIGNOFF FAIL on 11 M3 routing markers and 4 shorts from those violations, with setup -0.019 ns, 40 slew misses and clock slew 130.8 ps open, and flat timing read setup -108.2 ps, insertion 686.6 ps and skew 146.8 ps, worse than the trial: the spine trees again ran up to 60 ps later on extraction than on the clock stage's estimates (runs/htb_top_closure.rst, Ninth pass, routed). The eighth pass stays the reference for the figures in `signoff/pending`.
 
-The partition's boundary constraints were set to the tightest copy's budgets from flat timing, and its repair kept off its functional port nets so that no hold delay cell ends a top-level wire; on the branch `port10` (528ffae) the partition's run passes every check but clocks (2 clock pins at 65.0 ps at TT against 60), so the change is not yet in the main flow (runs/htb_port_route.rst, Boundary budgets and port nets).
+The partition's boundary constraints were set to the tightest copy's budgets from flat timing, and its repair kept off its functional port nets so that no hold delay cell ends a top-level wire. Its clock stage now splits a last-level buffer whose registers spread over 40 um, and its flow times the boundary 10 ps harder on both sides, since its two-corner sessions take another register for the mean clock than sign-off's one-corner runs. Run 6 of these changes from the clock stage, on the placement of b3e9a95, signed off (SIGNOFF PASS, 27 checks; 7c7abdf, recorded at 324f91f): setup +0.001 ns, hold +0.008 ns, skew 46.6 ps, port skew 24.9 ps, clock slew 38.6 ps (runs/htb_port_route.rst, Boundary budgets and port nets). A build of the partition from a clean checkout, which places against the new constraints, has not run yet, and the top passes up to the ninth are built on the partition of b3e9a95.
 
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
