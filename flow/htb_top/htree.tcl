@@ -718,13 +718,11 @@ proc tap_loads {name} {
 # The spine's registers are brought to the partitions' mean register arrival at the slow corner, and
 # kept under the latest that both the insertion limit and the skew over both levels allow.
 set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
-# In the ninth pass trial's extraction the spine registers came out 27 ps later against the partitions'
-# registers than on this estimate (22 ps in the fifth pass's), so they are aimed 32 ps earlier. Its
-# latest spine register moved 53 ps against the partitions' 15, so the latest is kept 25 ps inside the
-# limit.
-set spine_lag 32.0
+# On the fifth pass's extraction the spine registers came out 22 ps later against the partitions'
+# registers than on this estimate, so they are aimed that much earlier.
+set spine_lag 22.0
 set target [expr {$partition_mean + ([view_insertion slow min] + [view_insertion slow max]) / 2 - $spine_lag}]
-set latest [expr {min(600.0, [tcl::mathfunc::min {*}$partition_times] + [view_insertion slow min] + 100.0) - 25.0}]
+set latest [expr {min(600.0, [tcl::mathfunc::min {*}$partition_times] + [view_insertion slow min] + 100.0) - 10.0}]
 set stage 25.0
 puts [format "htree: spine registers aimed at %.1f ps, latest %.1f ps" $target $latest]
 
