@@ -719,7 +719,11 @@ proc tap_loads {name} {
 # kept under the latest that both the insertion limit and the skew over both levels allow.
 set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
 # On the fifth pass's extraction the spine registers came out 22 ps later against the partitions'
-# registers than on this estimate, so they are aimed that much earlier.
+# registers than on this estimate, so they are aimed that much earlier. The ninth pass aimed them 32 ps
+# early and kept the latest 25 ps inside its limit: its spine trees came out 195.6 to 337.8 ps below the
+# taps on extraction against 189.5 to 277.7 ps estimated, wider than the trial on the eighth pass's
+# placement with these aims (skew over both levels 146.8 against 107.2 ps at SS, flat), so these aims
+# stand again.
 set spine_lag 22.0
 set target [expr {$partition_mean + ([view_insertion slow min] + [view_insertion slow max]) / 2 - $spine_lag}]
 set latest [expr {min(600.0, [tcl::mathfunc::min {*}$partition_times] + [view_insertion slow min] + 100.0) - 10.0}]
