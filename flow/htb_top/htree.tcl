@@ -718,13 +718,15 @@ proc tap_loads {name} {
 # The spine's registers are brought to the partitions' mean register arrival at the slow corner, and
 # kept under the latest that both the insertion limit and the skew over both levels allow.
 set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
-# In the ninth pass trial's extraction the spine registers came out 27 ps later against the partitions'
-# registers than on this estimate (22 ps in the fifth pass's), so they are aimed 32 ps earlier. Its
-# latest spine register moved 53 ps against the partitions' 15, so the latest is kept 25 ps inside the
-# limit.
-set spine_lag 32.0
+# On the fifth pass's extraction the spine registers came out 22 ps later against the partitions'
+# registers than on this estimate, so they are aimed that much earlier. The ninth pass aimed them 32 ps
+# early and kept the latest 25 ps inside its limit: its spine trees came out 195.6 to 337.8 ps below the
+# taps on extraction against 189.5 to 277.7 ps estimated, wider than the trial on the eighth pass's
+# placement with these aims (skew over both levels 146.8 against 107.2 ps at SS, flat), so these aims
+# stand again.
+set spine_lag 22.0
 set target [expr {$partition_mean + ([view_insertion slow min] + [view_insertion slow max]) / 2 - $spine_lag}]
-set latest [expr {min(600.0, [tcl::mathfunc::min {*}$partition_times] + [view_insertion slow min] + 100.0) - 25.0}]
+set latest [expr {min(600.0, [tcl::mathfunc::min {*}$partition_times] + [view_insertion slow min] + 100.0) - 10.0}]
 set stage 25.0
 puts [format "htree: spine registers aimed at %.1f ps, latest %.1f ps" $target $latest]
 
