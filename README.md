@@ -4,7 +4,7 @@ Albacete-HTB is the host front end of a search coprocessor in ASAP7 at 850 MHz. 
 
 ![The htb_port partition as placed: register-file macros orange, scan flops blue, other cells grey, M5 supply straps purple, host pins on the north edge and spine pins on the south edge red](runs/htb_port_placed.png)
 
-![The routed top of the eighth pass (top flow of 2382f5b): eight partitions orange in two rows, the spine between them and the channels and east strip with their flops blue](runs/htb_top_layout.png)
+![The routed top of the tenth pass (top flow of 4acd564): eight partitions orange in two rows, the spine between them and the channels and east strip with their flops blue](runs/htb_top_layout.png)
 
 ## Targets and results
 
@@ -60,6 +60,8 @@ The ECO stage makes threshold-voltage swaps only, and hold and slew are repaired
 The flow at a4a10f1 times the held H-tree at 0.21 fF/um, which puts the clock stage's tap estimates within 5% of extraction (0.12 fF/um had them 20 to 27% early), gives far loads below the spine taps repeaters, pads free registers by leaf buffer as gated ones are by gate, and repairs slew a second time on the new global routes. A trial of it on the eighth pass's placement, routed and given its ECO, read setup -0.005 ns on 5 endpoints, hold -0.013 ns at FF on 4 endpoints, 27 slew misses, port skew met and clock slew 88.2 ps on 46 pins, and on the flow's extraction skew over both levels 108.8 ps at SS and 82.6 ps at FF with insertion 647.0 ps (runs/htb_top_closure.rst, sections Clock estimates against extraction and Ninth pass trial). The flow now also aims the spine 32 ps early and keeps it 25 ps inside the latest limit against the trial's extraction (c806300), repairs hold at global route with 20 ps margin instead of 10 (fcd3870) and tried M7 supply straps at 5 um pitch (6c19ead; IR estimate 3.08% and 2.87% on the sixth pass's placement). A ninth pass with all of it, from the floorplan, first broke at the clock stage: on its new placement a gate clone of seven order-FIFO registers spanned two channels 110 um apart, since clusters were split only into parts of four or more, and the spine trees read up to 494.8 ps below their taps on estimates. With gaps wider than a cluster's span always split (583349e), its clock stage reads skew over both levels 99.9 ps at SS and 88.9 ps at FF on estimates, insertion 611.4 ps. Its first global route then read 965 tracks of overflow and setup -289.9 ps (174 tracks and -121.4 ps for the same clock flow on the eighth pass's placement), so it was stopped and the grid went back to M7 straps at 10 um (a0d2573); the next pass starts from the eighth pass's floorplan (runs/htb_top_closure.rst, Ninth pass, clock stage).
 
 Flat timing of that trial on its sign-off parasitics read setup -93.7 ps at SS, hold -9.5 ps at FF on order-FIFO rows, insertion 664.7 ps and skew over both levels 107.2 ps at SS and 88.4 ps at FF. Its worst setup path, like the eighth pass's, ends behind a hold delay cell that the partition's repair had put on its own input port's net (251.1 ps there, 976.4 ps on the eighth pass's `cfg_addr[2]`), which the top's sign-off with the partition's views does not see (runs/htb_top_closure.rst, Flat timing of the trial). The ninth pass continues from the eighth pass's floorplan with the flow of ab49794; its global route, with hold repaired at 10 ps since a 20 ps margin put 6,218 endpoints under repair, ended at setup +4.3 ps and hold +9.9 ps with 23 slew misses (3c76c2c; runs/htb_top_closure.rst, Ninth pass, global route), and its detailed route stopped at its cap of eight iterations with 18 violations. Its `signoff` run (3c76c2c, in `runs/signoff.csv`) ended SIGNOFF FAIL on 11 M3 routing markers and 4 shorts from those violations, with setup -0.019 ns, 40 slew misses and clock slew 130.8 ps open, and flat timing read setup -108.2 ps, insertion 686.6 ps and skew 146.8 ps, worse than the trial: the spine trees again ran up to 60 ps later on extraction than on the clock stage's estimates (runs/htb_top_closure.rst, Ninth pass, routed). The eighth pass stays the reference for the figures in `signoff/pending`.
+
+The tenth pass (flow of 4acd564: the ninth pass's flow with the spine aims of the trial on the eighth pass's placement, and detailed routing allowed seventeen iterations) was built from the top's synthesis on the partition of the boundary budgets at 528ffae, which failed its own clocks check on two pins and so fails the top's `levels` check. Its route ended at 3 violations, all spacing to the partitions' temporary blockages, and its `signoff` run (recorded in `runs/signoff.csv`) passes routing, drc and lvs and leaves open setup -0.064 ns on one half-cycle path from a lockup latch to a scan input, hold -0.007 ns on one endpoint, 13 slew pins, port skew 60.9 ps, clock slew 80.8 ps on 50 pins and IR 4.12% / 4.20%. Flat timing reads setup -113.3 ps (the worst paths end at `u_port7`'s first scan flops behind that partition's hold cell on its `scan_in` net), hold -7.1 ps at FF, insertion 667.0 ps and skew 118.3 ps at SS and 99.7 ps at FF, the first whole pass within the skew limit at FF (runs/htb_top_closure.rst, Tenth pass). The table above keeps the eighth pass, whose run is the one that `make signoff` repeated from a clean checkout; `signoff/pending` gives the tenth pass's figures first.
 
 The partition's boundary constraints were set to the tightest copy's budgets from flat timing, and its repair kept off its functional port nets so that no hold delay cell ends a top-level wire. Its clock stage now splits a last-level buffer whose registers spread over 40 um, and its flow times the boundary 10 ps harder on both sides, since its two-corner sessions take another register for the mean clock than sign-off's one-corner runs. Run 6 of these changes from the clock stage, on the placement of b3e9a95, signed off (SIGNOFF PASS, 27 checks; 7c7abdf, recorded at 324f91f): setup +0.001 ns, hold +0.008 ns, skew 46.6 ps, port skew 24.9 ps, clock slew 38.6 ps (runs/htb_port_route.rst, Boundary budgets and port nets). A build of the partition from a clean checkout, which places against the new constraints, has not run yet, and the top passes up to the ninth are built on the partition of b3e9a95.
 
