@@ -241,9 +241,10 @@ Each partition copy sees its own boundary timing. ``make partition-budgets``
 reads the flat timing at SS of the routed top and writes, for each copy, the
 arrival at each input pin group and the required time at each output pin
 group, relative to that copy's clock arrival, as one budget SDC per copy.
-On the eighth pass's signoff layout (flat timing at SS run at 2382f5b) the
-tightest copy of each group reads (ps; "partition" is the partition's own
-``func`` constraint):
+On the tenth pass's signoff layout (flat timing at SS on the flow of 4acd564,
+partition of 528ffae) the tightest copy of each group reads (ps; "partition"
+is the partition's own ``func`` constraint, which the partition's sign-off
+reads; its flow times each limit 10 ps harder):
 
 .. list-table::
    :header-rows: 1
@@ -256,93 +257,100 @@ tightest copy of each group reads (ps; "partition" is the partition's own
      - partition min
    * - ``host_req_*``
      - input
-     - 576.2 (u_port1)
-     - 470
-     - -26.2 (u_port2)
-     - 0
+     - 581.3 (u_port0)
+     - 580
+     - -22.8 (u_port3)
+     - -30
    * - ``host_req_*``
      - output
-     - 452.6 (u_port3)
+     - 440.7 (u_port3)
      - 470
-     - 82.2 (u_port4)
+     - 82.5 (u_port4)
      - 0
    * - ``host_rsp_*``
      - input
-     - 541.6 (u_port5)
-     - 470
-     - 3.4 (u_port3)
+     - 589.9 (u_port4)
+     - 545
+     - 35.2 (u_port7)
      - 0
    * - ``host_rsp_*``
      - output
-     - 528.6 (u_port2)
-     - 470
-     - 81.9 (u_port4)
+     - 517.1 (u_port7)
+     - 535
+     - 82.1 (u_port0)
      - 0
    * - ``disp_*``
      - input
-     - 395.9 (u_port7)
+     - 362.8 (u_port7)
      - 706
-     - 43.1 (u_port0)
+     - 42.5 (u_port0)
      - 30
    * - ``disp_*``
      - output
-     - 627.7 (u_port4)
-     - 600
-     - 5.5 (u_port6)
+     - 701.9 (u_port7)
+     - 710
+     - 24.3 (u_port5)
      - 0
    * - ``rsp_*``
      - input
-     - 1067.4 (u_port0)
-     - 706
-     - 116.2 (u_port7)
-     - 30
+     - 1103.8 (u_port2)
+     - 1050
+     - 117.0 (u_port7)
+     - 110
    * - ``rsp_head_slot``
      - output
-     - 985.4 (u_port0)
+     - 907.2 (u_port0)
+     - 990
+     - 107.5 (u_port3)
+     - 0
+   * - ``init_done``
+     - output
+     - 369.8 (u_port3)
      - 600
-     - 162.6 (u_port7)
+     - 26.5 (u_port1)
      - 0
    * - ``cfg_*``
      - input
-     - 696.2 (u_port7)
+     - 795.4 (u_port7)
      - 706
-     - 6.0 (u_port0)
-     - 30
+     - 31.6 (u_port0)
+     - 5
    * - ``cfg_*``
      - output
-     - 730.8 (u_port7)
-     - 600
-     - 81.4 (u_port5)
+     - 673.0 (u_port3)
+     - 735
+     - 86.9 (u_port5)
      - 0
    * - ``rst_n``
      - input
-     - 798.1 (u_port3)
-     - 706
-     - 267.4 (u_port0)
+     - 672.7 (u_port7)
+     - 840
+     - 278.2 (u_port1)
      - 30
    * - scan
      - input
-     - 4503.5 (u_port7)
+     - 4453.7 (u_port7)
      - 5000
-     - 14.6 (u_port0)
-     - 30
+     - 23.6 (u_port0)
+     - 10
    * - scan
      - output
-     - 4430.9 (u_port7)
+     - 4499.1 (u_port7)
      - 5000
-     - 193.9 (u_port0)
+     - 230.2 (u_port0)
      - 0
 
-Open: the partition's constraints are kinder than the tightest copy in
-eleven of these limits, so the script fails. The largest gaps, the ``rsp``
-inputs (1,067.4 ps against 706; 1,162.0 in the seventh pass) and
-``rsp_head_slot`` outputs, lie on the response path across the spine,
-which the top still misses (flat setup -118.8 ps at SS); the host groups'
-gaps (up to 106 ps) have not been traced path by path. The partition has
-not been tightened and signed off again on these figures: they come from
-a top that misses setup on the same paths, and a partition constrained to
-them could not close (the ``rsp`` input would leave 109 ps of the
-period).
+Open: the partition's constraints are kinder than the tightest copy in four
+of these limits, so the script fails: ``cfg`` inputs (795.4 ps on
+``u_port7`` against 706), ``host_req`` inputs (581.3 against 580),
+``host_rsp_tready`` (589.9 against 545) and ``rsp`` inputs (1,103.8 on
+``u_port2`` against 1,050). The partition's constraints were set from the
+eighth pass and the trial on its placement (runs/htb_port_route.rst,
+Boundary budgets and port nets), and each top pass moves these budgets by
+tens of ps: in the ninth pass three other limits were over (``disp``
+outputs, ``rsp_head_slot``, ``rsp``). ``rsp_data`` cannot take more than
+about 1,050 ps, which its pin buffer and the response registers' setup
+leave at SS, so the top must deliver it earlier.
 
 Scan ports
 ----------

@@ -12,99 +12,99 @@
      - tightest copy
    * - cfg
      - input
-     - 652.0
+     - 795.4
      - 706
-     - 7.1
-     - 30
-     - u_port7, u_port4
+     - 31.6
+     - 5
+     - u_port7, u_port0
    * - cfg
      - output
-     - 650.1
-     - 600
-     - 80.4
+     - 673.0
+     - 735
+     - 86.9
+     - 0
+     - u_port3, u_port5
+   * - disp
+     - input
+     - 362.8
+     - 706
+     - 42.5
+     - 30
+     - u_port7, u_port0
+   * - disp
+     - output
+     - 701.9
+     - 710
+     - 24.3
      - 0
      - u_port7, u_port5
-   * - disp
-     - input
-     - 370.8
-     - 706
-     - 43.7
-     - 30
-     - u_port3, u_port4
-   * - disp
-     - output
-     - 728.3
-     - 600
-     - 44.7
-     - 0
-     - u_port1, u_port1
    * - host_req
      - input
-     - 572.9
-     - 470
-     - -27.3
-     - 0
-     - u_port1, u_port2
+     - 581.3
+     - 580
+     - -22.8
+     - -30
+     - u_port0, u_port3
    * - host_req
      - output
-     - 440.1
+     - 440.7
      - 470
-     - 82.9
-     - 0
-     - u_port3, u_port0
-   * - host_rsp
-     - input
-     - 541.4
-     - 470
-     - 1.3
-     - 0
-     - u_port4, u_port3
-   * - host_rsp
-     - output
-     - 533.2
-     - 470
-     - 85.9
+     - 82.5
      - 0
      - u_port3, u_port4
+   * - host_rsp
+     - input
+     - 589.9
+     - 545
+     - 35.2
+     - 0
+     - u_port4, u_port7
+   * - host_rsp
+     - output
+     - 517.1
+     - 535
+     - 82.1
+     - 0
+     - u_port7, u_port0
    * - init_done
      - output
-     - 358.1
+     - 369.8
      - 600
-     - 45.3
+     - 26.5
      - 0
-     - u_port7, u_port1
+     - u_port3, u_port1
    * - rsp
      - input
-     - 1069.0
-     - 706
-     - 80.3
-     - 30
-     - u_port0, u_port7
+     - 1103.8
+     - 1050
+     - 117.0
+     - 110
+     - u_port2, u_port7
    * - rsp_head_slot
      - output
-     - 996.3
-     - 600
-     - 104.8
+     - 907.2
+     - 990
+     - 107.5
      - 0
-     - u_port4, u_port3
+     - u_port0, u_port3
    * - rst_n
      - input
-     - 722.2
-     - 706
-     - 262.6
+     - 672.7
+     - 840
+     - 278.2
      - 30
-     - u_port7, u_port0
+     - u_port7, u_port1
    * - scan
      - input
-     - 4565.1
+     - 4453.7
      - 5000
-     - 13.4
-     - 30
+     - 23.6
+     - 10
      - u_port7, u_port0
    * - scan
      - output
-     - 4418.7
+     - 4499.1
      - 5000
-     - 216.4
+     - 230.2
      - 0
      - u_port7, u_port0
