@@ -307,10 +307,12 @@ Run 6 (7c7abdf) signed off with SIGNOFF PASS and 27 checks, recorded in
 ``runs/signoff.csv``: setup +0.001 ns at SS (an inner policer path,
 ``s5_loop`` to ``s6_count[63]``), hold +0.008 ns at FF, register skew
 46.6 ps, port skew 24.9 ps, clock slew 38.6 ps at TT, IR 0.81% / 0.71%,
-power 58.25 mW. Its synthesis and placement are those of b3e9a95; a
-build from a clean checkout places against the new constraints and has
-not been run. The partition of run 4 (528ffae) was copied before run 5
-for the tenth top pass.
+power 58.25 mW. Its synthesis and placement are those of b3e9a95.
+``make signoff-htb_port`` in a clean clone of ecc1068 (4 threads, 61 min,
+synthesis and placement against the new constraints) ended SIGNOFF PASS
+with 27 checks and the same figures to the last digit (setup
++0.001231 ns, hold +0.007792 ns, wire length 185,811 um). The partition of
+run 4 (528ffae) was copied before run 5 for the tenth top pass.
 
 Clock gates on the tree's root
 ------------------------------

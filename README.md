@@ -63,7 +63,7 @@ Flat timing of that trial on its sign-off parasitics read setup -93.7 ps at SS, 
 
 The tenth pass (flow of 4acd564: the ninth pass's flow with the spine aims of the trial on the eighth pass's placement, and detailed routing allowed seventeen iterations) was built from the top's synthesis on the partition of the boundary budgets at 528ffae, which failed its own clocks check on two pins and so fails the top's `levels` check. Its route ended at 3 violations, all spacing to the partitions' temporary blockages, and its `signoff` run (recorded in `runs/signoff.csv`) passes routing, drc and lvs and leaves open setup -0.064 ns on one half-cycle path from a lockup latch to a scan input, hold -0.007 ns on one endpoint, 13 slew pins, port skew 60.9 ps, clock slew 80.8 ps on 50 pins and IR 4.12% / 4.20%. Flat timing reads setup -113.3 ps (the worst paths end at `u_port7`'s first scan flops behind that partition's hold cell on its `scan_in` net), hold -7.1 ps at FF, insertion 667.0 ps and skew 118.3 ps at SS and 99.7 ps at FF, the first whole pass within the skew limit at FF (runs/htb_top_closure.rst, Tenth pass). The table above keeps the eighth pass, whose run is the one that `make signoff` repeated from a clean checkout; `signoff/pending` gives the tenth pass's figures first.
 
-The partition's boundary constraints were set to the tightest copy's budgets from flat timing, and its repair kept off its functional port nets so that no hold delay cell ends a top-level wire. Its clock stage now splits a last-level buffer whose registers spread over 40 um, and its flow times the boundary 10 ps harder on both sides, since its two-corner sessions take another register for the mean clock than sign-off's one-corner runs. Run 6 of these changes from the clock stage, on the placement of b3e9a95, signed off (SIGNOFF PASS, 27 checks; 7c7abdf, recorded at 324f91f): setup +0.001 ns, hold +0.008 ns, skew 46.6 ps, port skew 24.9 ps, clock slew 38.6 ps (runs/htb_port_route.rst, Boundary budgets and port nets). A build of the partition from a clean checkout, which places against the new constraints, has not run yet, and the top passes up to the ninth are built on the partition of b3e9a95.
+The partition's boundary constraints were set to the tightest copy's budgets from flat timing, and its repair kept off its functional port nets so that no hold delay cell ends a top-level wire. Its clock stage now splits a last-level buffer whose registers spread over 40 um, and its flow times the boundary 10 ps harder on both sides, since its two-corner sessions take another register for the mean clock than sign-off's one-corner runs. Run 6 of these changes from the clock stage, on the placement of b3e9a95, signed off (SIGNOFF PASS, 27 checks; 7c7abdf, recorded at 324f91f): setup +0.001 ns, hold +0.008 ns, skew 46.6 ps, port skew 24.9 ps, clock slew 38.6 ps (runs/htb_port_route.rst, Boundary budgets and port nets). `make signoff-htb_port` in a clean clone of ecc1068 (4 threads, synthesis and placement against the new constraints) gave the same figures to the last digit and SIGNOFF PASS with 27 checks. The top passes up to the ninth are built on the partition of b3e9a95, the tenth on that of 528ffae.
 
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
