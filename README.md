@@ -55,7 +55,7 @@ The partition now takes the side of 105.84 um that 54% starting utilization give
 
 Open at the top: the top is not signed off. Its eighth pass (runs/htb_top_closure.rst) routes the spine trees' long inner nets as clock nets on M6 and M7 and rings the held clock nets' M4 pads with routing blockage; it is the first whose routing, DRC and LVS are all clean and whose hold is met at every corner, in the block and flat, and the first with an ECO stage that ran to its end: threshold-voltage swaps chosen on extracted parasitics and made on the routed wires took setup from -0.103 to -0.014 ns. Flat skew fell from 248.3 to 148.1 ps and insertion from 781.8 to 675.7 ps. Open: setup -0.014 ns on 6 endpoints, 163 slew misses, port skew 79.2 ps and clock slew 152 ps, IR 4.13% / 4.20% (grid unchanged), and flat setup -118.8 ps, insertion 675.7 ps and skew 148.1 ps; the spine trees still run up to 77 ps later on extraction than on the clock stage's estimates. Every miss stands in `signoff/pending` with its figure and cause.
 
-The ECO stage makes threshold-voltage swaps only, and hold and slew are repaired at global route. On the seventh and eighth passes the detailed router stopped on every routing ECO with DRT-1231 on untouched scan-enable pins. A new trial on the ninth pass trial's routed top routed 287 new cells to 3 violations in 48 minutes at 4 threads once every cell's pin access was cleared, and met hold at every corner, but its repair saw no wire on the nets that it created, so its hold buffers at the engine inputs took setup at SS to -0.740 ns (row `eco/route` in `signoff/pending`; runs/htb_top_closure.rst, Routing ECO on the trial's routed top).
+The ECO stage makes threshold-voltage swaps only, and hold and slew are repaired at global route. On the seventh and eighth passes the detailed router stopped on every routing ECO with DRT-1231 on untouched scan-enable pins. A new trial on the ninth pass trial's routed top routed 287 new cells to 3 violations in 48 minutes at 4 threads once every cell's pin access was cleared, and met hold at every corner, but its repair saw no wire on the nets that it created, so its hold buffers at the engine inputs took setup at SS to -0.740 ns (row `eco/route` in `signoff/pending`; runs/htb_top_closure.rst, Routing ECO on the trial's routed top). A cell ECO on the tenth pass that edits only where the routed wire stays on its own net (6 drivers sized up, 7 delay cells at the pins of failing hold endpoints, judged on the extracted parasitics: slew misses 13 to 3, hold -7.1 ps to +7.8 ps on the flow's extraction) met `DRT-1231` twice on scan-enable pins and, on its third route, ended at 154 violations in the spine's east end, so no sign-off figure was read (runs/htb_top_closure.rst, Cell ECO on the tenth pass).
 
 The flow at a4a10f1 times the held H-tree at 0.21 fF/um, which puts the clock stage's tap estimates within 5% of extraction (0.12 fF/um had them 20 to 27% early), gives far loads below the spine taps repeaters, pads free registers by leaf buffer as gated ones are by gate, and repairs slew a second time on the new global routes. A trial of it on the eighth pass's placement, routed and given its ECO, read setup -0.005 ns on 5 endpoints, hold -0.013 ns at FF on 4 endpoints, 27 slew misses, port skew met and clock slew 88.2 ps on 46 pins, and on the flow's extraction skew over both levels 108.8 ps at SS and 82.6 ps at FF with insertion 647.0 ps (runs/htb_top_closure.rst, sections Clock estimates against extraction and Ninth pass trial). The flow now also aims the spine 32 ps early and keeps it 25 ps inside the latest limit against the trial's extraction (c806300), repairs hold at global route with 20 ps margin instead of 10 (fcd3870) and tried M7 supply straps at 5 um pitch (6c19ead; IR estimate 3.08% and 2.87% on the sixth pass's placement). A ninth pass with all of it, from the floorplan, first broke at the clock stage: on its new placement a gate clone of seven order-FIFO registers spanned two channels 110 um apart, since clusters were split only into parts of four or more, and the spine trees read up to 494.8 ps below their taps on estimates. With gaps wider than a cluster's span always split (583349e), its clock stage reads skew over both levels 99.9 ps at SS and 88.9 ps at FF on estimates, insertion 611.4 ps. Its first global route then read 965 tracks of overflow and setup -289.9 ps (174 tracks and -121.4 ps for the same clock flow on the eighth pass's placement), so it was stopped and the grid went back to M7 straps at 10 um (a0d2573); the next pass starts from the eighth pass's floorplan (runs/htb_top_closure.rst, Ninth pass, clock stage).
 
