@@ -226,13 +226,13 @@ module htb_ahb_slave (
   end
 
   // STATUS bit 1 is set in every cycle in which the clk domain is seen not
-  // ready, so it also covers a reset during the initialization pass.
+  // ready, so it also covers a reset during the initialization pass. It has
+  // no reset of its own, because hresetn alone must leave it as it stands;
+  // the rst_n reset that comes with every power-up defines it.
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      reset_seen <= 1'b0;
-    end else if (!ready_sync) begin
+    if (!ready_sync) begin
       reset_seen <= 1'b1;
-    end else if (state == S_CHECK && status_q && !decode_error_q && status_clear_q) begin
+    end else if (hrst_n && state == S_CHECK && status_q && !decode_error_q && status_clear_q) begin
       reset_seen <= 1'b0;
     end
   end

@@ -18,6 +18,7 @@ package htb_pkg;
   localparam int DESC_W = 128;
   localparam int SLOT_W = 7;
   localparam int ENG_W = DESC_W + SLOT_W;
+  localparam int STRAY_W = $clog2(NUM_ENGINES + 1);
   localparam int CLASS_W = 7;
   localparam int BYTES_W = 12;
   localparam int RATE_W = 12;

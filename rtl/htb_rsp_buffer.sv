@@ -29,6 +29,7 @@ module htb_rsp_buffer
   output logic [ENTRIES-1:0]               fresh_entry,
   output logic [NUM_PORTS-1:0]             fresh_port,
   input  logic [NUM_ENGINES-1:0]           fresh_after,
+  input  logic [ENTRIES-1:0]               fresh_after_entry,
   input  logic                             fresh_hold,
 
   // allocator
@@ -37,15 +38,14 @@ module htb_rsp_buffer
   output logic [ENTRIES-1:0]               front,
   output logic [ENTRIES*NUM_PORTS-1:0]     entry_port,
   output logic [ENTRIES*ENTRIES-1:0]       entry_behind,
-  output logic [NUM_PORTS-1:0]             held_ports,
   output logic [NUM_PORTS-1:0]             head_ports,
   input  logic [ENTRIES-1:0]               release_entry,
-  input  logic [NUM_ENGINES*NUM_PORTS-1:0] released_port,
+  input  logic [NUM_ENGINES*ENTRIES-1:0]   released_entries,
   input  logic [NUM_ENGINES-1:0]           released_prompt,
 
   // proposal for the next cycle
   input  logic [ENTRIES-1:0]               expect_entry,
-  input  logic [NUM_ENGINES*NUM_PORTS-1:0] expect_port,
+  input  logic [NUM_ENGINES*ENTRIES-1:0]   expect_entries,
   input  logic [NUM_ENGINES-1:0]           expect_prompt,
   input  logic [NUM_ENGINES-1:0]           expect_sure,
   output logic [NUM_PORTS-1:0]             next_proposal_port,
@@ -217,13 +217,16 @@ module htb_rsp_buffer
     head <= head_now;
   end
 
-  // after: engines holding earlier responses of the port that arrived in the same cycle
-  // on_time: head of its port on arrival, or next after an on-time response of the same arrival
+  // after: the engine and entry that hold the response of the slot just before, when it arrived in
+  // the same cycle
+  // on_time: head of its port on arrival, or next after that predecessor when it left on time
   // The registers hold both as they stood before the last cycle's release, which is applied here from
-  // registered release ports, so that no update follows the allocation in its own cycle.
+  // registered releases, so that no update follows the allocation in its own cycle.
   logic [NUM_ENGINES-1:0] after [ENTRIES];
+  logic [ENTRIES-1:0][ENTRIES-1:0] after_entry;
   logic [NUM_ENGINES-1:0] after_now [ENTRIES];
   logic [NUM_ENGINES-1:0] earlier_engines [ENTRIES];
+  logic [ENTRIES-1:0]     earlier_entry [ENTRIES];
   logic [ENTRIES-1:0]     on_time;
   logic [ENTRIES-1:0]     on_time_now;
   logic [ENTRIES-1:0]     arrived_on_time;
@@ -233,11 +236,12 @@ module htb_rsp_buffer
     for (int i = 0; i < ENTRIES; i++) begin
       logic [NUM_ENGINES-1:0] cleared;
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        cleared[e] = |(released_port[e*NUM_PORTS +: NUM_PORTS] & port[i]);
+        cleared[e] = |(released_entries[e*ENTRIES +: ENTRIES] & after_entry[i]);
       end
       after_now[i] = after[i] & ~cleared;
       on_time_now[i] = on_time[i] || |(after[i] & cleared & released_prompt);
       earlier_engines[i] = fresh[i] ? fresh_after : after_now[i];
+      earlier_entry[i] = fresh[i] ? fresh_after_entry : after_entry[i];
       arrived_on_time[i] = fresh[i] ? fresh_head || head_now[i] : on_time_now[i];
     end
   end
@@ -245,6 +249,7 @@ module htb_rsp_buffer
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       after[i] <= earlier_engines[i];
+      after_entry[i] <= earlier_entry[i];
       on_time[i] <= arrived_on_time[i];
     end
   end
@@ -298,7 +303,7 @@ module htb_rsp_buffer
       logic [NUM_ENGINES-1:0] cleared;
       logic                   arrived;
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        cleared[e] = |(expect_port[e*NUM_PORTS +: NUM_PORTS] & port[i]);
+        cleared[e] = |(expect_entries[e*ENTRIES +: ENTRIES] & earlier_entry[i]);
       end
       arrived = fresh[i] ? fresh_head : on_time_now[i];
       ready_next[i] = kept[i] && !(|(earlier_engines[i] & ~cleared));
@@ -340,12 +345,10 @@ module htb_rsp_buffer
     proposal_sure <= |(next_proposal & sure_next);
   end
 
-  // ports of the entries held from before this cycle, eligible or not, and of those that hold the head
+  // ports of the entries held from before this cycle that hold the head
   always_comb begin
-    held_ports = '0;
     head_ports = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      held_ports = held_ports | ({NUM_PORTS{held[i]}} & port[i]);
       head_ports = head_ports | ({NUM_PORTS{held[i] && head[i]}} & port[i]);
     end
   end

@@ -25,20 +25,12 @@ module htb_rsp_xbar
   output logic [NUM_PORTS*ENG_W-1:0]        rsp_data,
   input  logic [NUM_PORTS*SLOT_W-1:0]       rsp_head_slot,
 
-  output logic                              stray_event
+  output logic [STRAY_W-1:0]                stray_count
 );
 
-  localparam int STRAY_W = 4;
-
-  // slot a before slot b, within one arrival
-  function automatic logic precedes(logic [SLOT_W-1:0] a, logic [SLOT_W-1:0] b);
-    logic [SLOT_W:0] distance;
-    if (b >= a) begin
-      distance = (SLOT_W + 1)'(b) - (SLOT_W + 1)'(a);
-    end else begin
-      distance = (SLOT_W + 1)'(b) + (SLOT_W + 1)'(REORDER_ENTRIES) - (SLOT_W + 1)'(a);
-    end
-    return distance != 0 && distance < (SLOT_W + 1)'(NUM_ENGINES);
+  // slot after a, in the order the port hands out its slots
+  function automatic logic [SLOT_W-1:0] successor(logic [SLOT_W-1:0] a);
+    return a == SLOT_W'(REORDER_ENTRIES - 1) ? '0 : a + 1'b1;
   endfunction
 
   // response buffers
@@ -46,6 +38,7 @@ module htb_rsp_xbar
   logic [NUM_ENGINES-1:0]        fresh_head;
   logic [SLOT_W-1:0]             fresh_slot [NUM_ENGINES];
   logic [NUM_ENGINES-1:0]        fresh_after [NUM_ENGINES];
+  logic [ENTRIES-1:0]            fresh_after_entry [NUM_ENGINES];
   logic [NUM_ENGINES-1:0]        fresh_hold;
   logic [ENTRIES-1:0]            eligible [NUM_ENGINES];
   logic [ENTRIES-1:0]            prompt [NUM_ENGINES];
@@ -54,10 +47,9 @@ module htb_rsp_xbar
   logic [ENTRIES-1:0]            behind [NUM_ENGINES][ENTRIES];
   logic [ENTRIES-1:0]            fresh_entry [NUM_ENGINES];
   logic [NUM_PORTS-1:0]          fresh_port [NUM_ENGINES];
-  logic [NUM_PORTS-1:0]          held_ports [NUM_ENGINES];
   logic [NUM_PORTS-1:0]          head_ports [NUM_ENGINES];
   logic [ENTRIES-1:0]            expect_entry [NUM_ENGINES];
-  logic [NUM_ENGINES*NUM_PORTS-1:0] expect_port;
+  logic [NUM_ENGINES*ENTRIES-1:0] expect_entries;
   logic [NUM_ENGINES-1:0]        expect_prompt;
   logic [NUM_ENGINES-1:0]        expect_sure;
   logic [NUM_PORTS-1:0]          next_proposal_port [NUM_ENGINES];
@@ -70,7 +62,7 @@ module htb_rsp_xbar
   logic [ENTRIES-1:0]            release_entry [NUM_ENGINES];
   logic [NUM_ENGINES*NUM_PORTS-1:0] release_port;
   logic [NUM_ENGINES-1:0]        release_prompt;
-  logic [NUM_ENGINES*NUM_PORTS-1:0] released_port;
+  logic [NUM_ENGINES*ENTRIES-1:0] released_entries;
   logic [NUM_ENGINES-1:0]        released_prompt;
   logic [ENG_W-1:0]              out_data [NUM_ENGINES];
   logic [NUM_ENGINES-1:0]        stray;
@@ -97,6 +89,7 @@ module htb_rsp_xbar
       .fresh_head          (fresh_head[e]),
       .fresh_slot          (fresh_slot[e]),
       .fresh_after         (fresh_after[e]),
+      .fresh_after_entry   (fresh_after_entry[e]),
       .fresh_hold          (fresh_hold[e]),
       .fresh_entry         (fresh_entry[e]),
       .fresh_port          (fresh_port[e]),
@@ -105,13 +98,12 @@ module htb_rsp_xbar
       .front               (front[e]),
       .entry_port          (buffer_port),
       .entry_behind        (buffer_behind),
-      .held_ports          (held_ports[e]),
       .head_ports          (head_ports[e]),
       .release_entry       (release_entry[e]),
-      .released_port       (released_port),
+      .released_entries    (released_entries),
       .released_prompt     (released_prompt),
       .expect_entry        (expect_entry[e]),
-      .expect_port         (expect_port),
+      .expect_entries      (expect_entries),
       .expect_prompt       (expect_prompt),
       .expect_sure         (expect_sure),
       .next_proposal_port  (next_proposal_port[e]),
@@ -142,17 +134,21 @@ module htb_rsp_xbar
     end
   end
 
-  // responses of one port that arrive together wait a cycle unless one is the head, and then leave
-  // in slot order, so that the partition never has to read them back from its memory
+  // responses of one port that arrive together wait a cycle unless one is the head, so that a
+  // response whose slot directly follows another's leaves after it and the partition never has to
+  // read it back from its memory; a head has no predecessor, even when the port's youngest slot
+  // is just below it
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       logic sibling;
       sibling = 1'b0;
+      fresh_after_entry[e] = '0;
       for (int f = 0; f < NUM_ENGINES; f++) begin
         logic same;
         same = f != e && fresh_valid[e] && fresh_valid[f] && same_port[e][f];
         sibling = sibling | same;
-        fresh_after[e][f] = same && precedes(fresh_slot[f], fresh_slot[e]);
+        fresh_after[e][f] = same && !fresh_head[e] && fresh_slot[e] == successor(fresh_slot[f]);
+        fresh_after_entry[e] = fresh_after_entry[e] | ({ENTRIES{fresh_after[e][f]}} & fresh_entry[f]);
       end
       fresh_hold[e] = sibling && !fresh_head[e];
     end
@@ -235,35 +231,36 @@ module htb_rsp_xbar
   logic [NUM_ENGINES-1:0] prompt_first;
   logic [NUM_ENGINES-1:0] front_first;
   logic [NUM_PORTS-1:0]   taken;
+  logic [NUM_PORTS-1:0]   claimed [NUM_ENGINES];
 
   always_comb begin
-    taken = '0;
     for (int e = 0; e < NUM_ENGINES; e++) begin
       fresh_lead[e] = fresh_valid[e] && fresh_head[e];
       proposal_first[e] = chosen[e] && proposal_prompt[e];
-      taken = taken | ({NUM_PORTS{chosen[e]}} & proposal_port[e]) | ({NUM_PORTS{fresh_lead[e]}} & fresh_port[e]);
     end
 
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      logic                 outranked;
-      logic                 yields;
-      logic [NUM_PORTS-1:0] claimed;
+      logic outranked;
       outranked = 1'b0;
-      claimed = '0;
+      claimed[e] = '0;
       for (int f = 0; f < NUM_ENGINES; f++) begin
         if (f != e) begin
           outranked = outranked | (fresh_lead[f] && same_port[e][f] && ahead[e][f]);
-          claimed = claimed | ({NUM_PORTS{fresh_lead[f]}} & fresh_port[f]) | head_ports[f];
+          claimed[e] = claimed[e] | ({NUM_PORTS{fresh_lead[f]}} & fresh_port[f]) | head_ports[f];
         end
       end
-      yields = |(claimed & proposal_port[e]);
       jump[e] = fresh_lead[e] && !proposal_first[e] && !outranked;
-      keep[e] = chosen[e] && |(proposal[e] & eligible[e]) && !jump[e] && !yields;
+      keep[e] = chosen[e] && |(proposal[e] & eligible[e]) && !jump[e] && !(|(claimed[e] & proposal_port[e]));
       second[e] = !jump[e] && !keep[e];
       release_first[e] = ({ENTRIES{jump[e]}} & fresh_entry[e]) | ({ENTRIES{keep[e]}} & proposal[e]);
       port_first[e] = ({NUM_PORTS{jump[e]}} & fresh_port[e]) | ({NUM_PORTS{keep[e]}} & proposal_port[e]);
       prompt_first[e] = jump[e] || (keep[e] && |(proposal[e] & prompt[e]));
       front_first[e] = jump[e] || (keep[e] && |(proposal[e] & front[e]));
+    end
+
+    taken = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      taken = taken | port_first[e];
     end
   end
 
@@ -273,16 +270,18 @@ module htb_rsp_xbar
       logic leads;
       leads = fresh_lead[e] && !proposal_first[e];
       expect_entry[e] = leads ? fresh_entry[e] : {ENTRIES{chosen[e]}} & proposal[e];
-      expect_port[e*NUM_PORTS +: NUM_PORTS] = leads ? fresh_port[e] : {NUM_PORTS{chosen[e]}} & proposal_port[e];
+      expect_entries[e*ENTRIES +: ENTRIES] = expect_entry[e];
       expect_prompt[e] = leads || proposal_first[e];
       expect_sure[e] = leads || (chosen[e] && proposal_sure[e]);
     end
   end
 
   // second round
-  // an engine without a first-round release takes a port that no proposal or fresh head named and
-  // that no other such engine holds, so the second round needs no arbitration
-  logic [NUM_PORTS-1:0]   holds [NUM_ENGINES];
+  // An engine without a first-round release takes an eligible entry of a port that no first-round
+  // release took and whose head no other engine holds. It also leaves every port that an engine
+  // before it in turn order can take, so the second round needs no arbitration and the first such
+  // engine with an open entry always releases one.
+  logic [NUM_PORTS-1:0]   open_ports [NUM_ENGINES];
   logic [ENTRIES-1:0]     pick_second [NUM_ENGINES];
   logic [NUM_PORTS-1:0]   want_second [NUM_ENGINES];
   logic [NUM_ENGINES-1:0] prompt_second;
@@ -290,16 +289,20 @@ module htb_rsp_xbar
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      holds[e] = held_ports[e] | ({NUM_PORTS{fresh_valid[e]}} & fresh_port[e]);
+      open_ports[e] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        open_ports[e] = open_ports[e] | ({NUM_PORTS{eligible[e][i]}} & port[e][i]);
+      end
+      open_ports[e] = open_ports[e] & ~claimed[e] & {NUM_PORTS{second[e]}};
     end
 
     for (int e = 0; e < NUM_ENGINES; e++) begin
       logic [NUM_PORTS-1:0] closed;
       logic [ENTRIES-1:0]   open;
-      closed = taken;
+      closed = taken | claimed[e];
       for (int f = 0; f < NUM_ENGINES; f++) begin
-        if (f != e) begin
-          closed = closed | ({NUM_PORTS{second[f]}} & holds[f]);
+        if (f != e && ahead[e][f]) begin
+          closed = closed | open_ports[f];
         end
       end
       for (int i = 0; i < ENTRIES; i++) begin
@@ -334,11 +337,13 @@ module htb_rsp_xbar
     end
   end
 
-  // The buffers read their own copy of the selects, because select also drives the data multiplexers
-  // and its fanout would lengthen the allocation. The copy needs no reset, since the allocation
-  // releases nothing while the buffers are held in reset.
+  // The buffers read their own copy of the releases, because each buffer's copy also drives its
+  // data multiplexer and the added fanout would lengthen the allocation. The copy needs no reset,
+  // since the allocation releases nothing while the buffers are held in reset.
   always_ff @(posedge clk) begin
-    released_port <= release_port;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      released_entries[e*ENTRIES +: ENTRIES] <= release_entry[e];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -389,26 +394,12 @@ module htb_rsp_xbar
     end
   end
 
-  // dropped responses, one event a cycle
-  logic [STRAY_W-1:0] stray_pending;
-  logic [STRAY_W-1:0] stray_total;
-
-  always_comb begin
-    stray_total = stray_pending;
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      if (stray[e] && stray_total != '1) begin
-        stray_total = stray_total + 1'b1;
-      end
-    end
-  end
-
+  // dropped responses
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stray_pending <= '0;
-      stray_event <= 1'b0;
+      stray_count <= '0;
     end else begin
-      stray_pending <= stray_total - STRAY_W'(stray_total != 0);
-      stray_event <= stray_total != 0;
+      stray_count <= STRAY_W'($countones(stray));
     end
   end
 

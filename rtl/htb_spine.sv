@@ -28,7 +28,7 @@ module htb_spine
   // calendar
   input  logic [CALENDAR_SLOTS*PORT_W-1:0]     cal_slot,
 
-  output logic                                 stray_event
+  output logic [STRAY_W-1:0]                   stray_count
 );
 
   logic [NUM_ENGINES-1:0][NUM_PORTS-1:0] grant_port;
@@ -90,7 +90,7 @@ module htb_spine
     .rsp_valid      (rsp_valid),
     .rsp_data       (rsp_data),
     .rsp_head_slot  (rsp_head_slot),
-    .stray_event    (stray_event)
+    .stray_count    (stray_count)
   );
 
 endmodule

@@ -156,7 +156,7 @@ module htb_top
 
   // top registers
   logic [CALENDAR_SLOTS*PORT_W-1:0]      cal_slot;
-  logic                                  stray_event;
+  logic [STRAY_W-1:0]                    stray_count;
   logic                                  reg_valid;
   logic                                  reg_done;
   logic [CFG_DATA_W-1:0]                 reg_rdata;
@@ -487,7 +487,7 @@ module htb_top
     .eng_rsp_data   (eng_rsp_data),
     .eng_rsp_credit (eng_rsp_credit),
     .cal_slot       (cal_slot),
-    .stray_event    (stray_event)
+    .stray_count    (stray_count)
   );
 
   // AHB-Lite slave, hclk
@@ -595,7 +595,7 @@ module htb_top
     .reg_wdata   (cfg_wdata[PORT_W-1:0]),
     .reg_done    (reg_done),
     .reg_rdata   (reg_rdata),
-    .stray_event (stray_event),
+    .stray_count (stray_count),
     .cal_slot    (cal_slot)
   );
 

@@ -15,7 +15,7 @@ module htb_top_regs
   output logic [CFG_DATA_W-1:0]            reg_rdata,
 
   // spine
-  input  logic                             stray_event,
+  input  logic [STRAY_W-1:0]               stray_count,
   output logic [CALENDAR_SLOTS*PORT_W-1:0] cal_slot
 );
 
@@ -58,14 +58,20 @@ module htb_top_regs
     end
   end
 
-  // An event in the cycle of a clearing write is counted after the clear.
+  // Strays in the cycle of a clearing write are counted after the clear.
+  logic [16:0] stray_sum;
+
+  assign stray_sum = 17'(eng_stray) + 17'(stray_count);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eng_stray <= '0;
     end else if (stray_clear) begin
-      eng_stray <= {15'd0, stray_event};
-    end else if (stray_event && eng_stray != 16'hFFFF) begin
-      eng_stray <= eng_stray + 16'd1;
+      eng_stray <= 16'(stray_count);
+    end else if (stray_sum[16]) begin
+      eng_stray <= 16'hFFFF;
+    end else begin
+      eng_stray <= stray_sum[15:0];
     end
   end
 
