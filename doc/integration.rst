@@ -118,12 +118,12 @@ After ``rst_n``, or at power-up, software programs the block in this order:
    the broadcast window at ``0x9000``.
 5. Write ``CAL_SLOT`` where the ports should not share the engines equally.
 
-Until its class is written, every descriptor is dropped by its class. A
-rate and burst pair that breaks the rule of Interface, Time and wrap is
-refused with ERROR and changes nothing. A class or aggregate write fills the
-bucket to the new burst and applies to every descriptor taken after its
-OKAY response. A broadcast write completes when all eight ports have made
-it.
+Until its class is written, every descriptor of one byte or more is dropped
+by its class. A rate and burst pair that breaks the rule of Interface, Time
+and wrap is refused with ERROR and changes nothing. A class or aggregate
+write fills the bucket to the new burst and applies to every descriptor
+taken after its OKAY response. A broadcast write completes when all eight
+ports have made it.
 
 While running, ``STATUS`` bit 1 shows that the ``clk`` domain has been
 reset, after which the configuration must be written again. An ``hresetn``
@@ -361,4 +361,6 @@ pairs of ``scan_in`` and ``scan_out`` bits are assigned as Design plan, Test
 lists (four chains per partition, then the top's ``clk`` chains and its
 ``hclk`` chain). Each chain inverts at every flop, and the stitching step
 reports each chain's length and inversion count for pattern generation. In
-RTL simulation ``scan_out`` is 0.
+RTL simulation ``scan_out`` is 0. ``scan_en`` is not timed in either mode,
+so the tester changes it at least one shift period before the next edge of
+either clock.

@@ -149,7 +149,8 @@ Host request port
 
 A descriptor is taken on a cycle in which ``hostN_req_tvalid`` and
 ``hostN_req_tready`` are both high. Each port can take one descriptor a
-cycle. ``hostN_req_tready`` is low while any of the following holds:
+cycle. ``hostN_req_tready`` is low while any of the following holds, and
+high otherwise:
 
 - the ``clk`` domain is in reset or in the initialization pass;
 - the port's reorder slots are all in use, counting descriptors still in
@@ -202,13 +203,14 @@ register, and the bound is eight.
 Time and wrap
 ~~~~~~~~~~~~~
 
-Each port has a 16-bit time counter that counts ``clk`` cycles from the end
-of reset and wraps. A class's state records the time of its last update, so
-the elapsed time is known modulo 65,536. Each class also has a two-bit age,
-the number of times bit 15 of the time counter has changed since the stored
-time, saturating at 2. When the age is 2 the class has been idle for more
-than 32,768 cycles, and both its buckets are refilled to their bursts
-without computing the elapsed time.
+Each port has a 16-bit time counter that is 0 in the first cycle of the
+initialization pass, counts ``clk`` cycles and wraps. A class's state
+records the time of its last update, so the elapsed time is known modulo
+65,536. Each class also has a two-bit age, the number of times bit 15 of
+the time counter has changed since the stored time, saturating at 2. When
+the age is 2 the class has been idle for more than 32,768 cycles, and both
+its buckets are refilled to their bursts without computing the elapsed
+time.
 
 That is exact only if a bucket fills completely within 32,768 cycles, so
 every rate and burst pair must satisfy burst <= rate x 2,048 (bytes and
@@ -239,8 +241,8 @@ descriptors in flight during the write see it is not defined.
 
 After every ``rst_n``, every class has zero rates and bursts, zero tokens
 and zero counters, and the aggregate bucket has zero rate, burst and
-tokens. Every descriptor is therefore dropped by its class until software
-writes a configuration.
+tokens. Every descriptor of one byte or more is therefore dropped by its
+class until software writes a configuration.
 
 Error correction
 ~~~~~~~~~~~~~~~~
@@ -307,19 +309,19 @@ Latency
 ~~~~~~~
 
 A response is *in order* when, in the cycle its engine response is at the
-east pins, every older descriptor of the same port has already been taken
-by the host, except descriptors whose responses reach the east pins in
-that same cycle. With ``hostN_rsp_tready`` held high, an in-order response
-is at the host output at most 8 cycles after its cycle at the east pins.
-The path is four cycles: the east input register, the engine's output
-stage, the response crossbar into the partition's input register, and the
-reorder stage into the host output register. Up to three older responses of
-the same port from other engines can arrive in the same cycle, and they
-leave one a cycle in slot order.
+east pins, every older descriptor of the same port has been taken by the
+host in that cycle or earlier, except descriptors whose responses reach the
+east pins in that same cycle. With ``hostN_rsp_tready`` held high, an
+in-order response is at the host output at most 8 cycles after its cycle at
+the east pins. The path is four cycles: the east input register, the
+engine's output stage, the response crossbar into the partition's input
+register, and the reorder stage into the host output register. Up to three
+older responses of the same port from other engines can arrive in the same
+cycle, and they leave one a cycle in slot order.
 
-A drop notice for a descriptor whose older descriptors have all been taken
-by the host appears at the host output at most 8 cycles after the
-descriptor was taken, with ``tready`` held high.
+A drop notice for a descriptor taken in cycle *t*, whose older descriptors
+have all been taken by the host by cycle *t* + 7, appears at the host
+output at most 8 cycles after *t*, with ``tready`` held high.
 
 Dispatch and scheduling
 -----------------------
@@ -329,6 +331,8 @@ the calendar scheduler grants the port. Each grant sends the port's oldest
 admitted descriptor to one engine with its reorder slot.
 
 The scheduler holds 64 calendar slots, each naming a port (``CAL_SLOT``).
+A ``CAL_SLOT`` write applies to every grant made after its OKAY response.
+Which grants during the transfer see it is free.
 A port is eligible while it has admitted descriptors not yet granted. An
 engine is eligible while it holds a request credit and its order FIFO can
 take another entry. Each cycle the scheduler makes up to four grants, one
@@ -341,14 +345,17 @@ per eligible engine at most, as follows:
    cycle, in round-robin order starting one port after the last port that
    received a leftover grant.
 3. Engines are assigned to the grants in round-robin order, starting one
-   engine after the last engine assigned.
+   engine after the last engine assigned, and the *k*-th grant of the
+   cycle (calendar grants in slot order, then leftover grants) takes the
+   *k*-th of these engines.
 4. The calendar pointer advances by four (modulo 64) every cycle.
 
 A port therefore takes at most one grant a cycle. Four ports with admitted
 descriptors receive four grants when four engines are eligible, once the
 scheduler has counted those descriptors as given below. The calendar
 decides who goes first when engines are scarce. After reset, slot *s*
-names port *s* mod 8.
+names port *s* mod 8, leftover grants start at port 0 and engines at
+engine 0. The calendar pointer's starting slot is free.
 
 The scheduler counts an admitted descriptor from the ninth cycle after the
 cycle in which the host input takes it, and from then on the descriptor
@@ -471,7 +478,9 @@ effect:
 - a rate and burst pair that breaks the rule under *Time and wrap*, or a
   nonzero value in bits [31:28] of such a pair;
 - any access except ``STATUS`` while the ``clk`` domain is in reset or in
-  its initialization pass, as seen through a synchronized status.
+  its initialization pass, as seen through a synchronized status
+  (``STATUS`` bit 0), which follows the ``clk`` domain by up to three
+  ``clk`` and four ``hclk`` cycles.
 
 Register map
 ~~~~~~~~~~~~
@@ -499,7 +508,8 @@ eight have. The top's registers are at ``0x8000`` onward. *c* is the class.
      - ``STATE_LO``
      - RW
      - read: bits [31:0] of the class's state word as of the access; write:
-       held for ``STATE_HI``
+       held, one value per port, for the next ``STATE_HI`` write of any
+       class
    * - ``0x404 + 8c``
      - ``STATE_HI``
      - RW
@@ -621,10 +631,11 @@ Resets
 
 ``rst_n`` passes a two-flop synchronizer that asserts at once and releases
 after two ``clk`` edges. It clears policing, queues, reorder state,
-credits, scheduler and calendar. After release each port runs an
-initialization pass of 128 cycles that writes every class's configuration,
-state and counters to the reset values above. Until every port has
-finished:
+credits, scheduler and calendar, and ``ECC_SINGLE``, ``ECC_DOUBLE``,
+``SLOT_ERRORS``, ``ENG_STRAY`` and the slot error. After release each port
+runs an initialization pass of 128 cycles that writes every class's
+configuration, state and counters to the reset values above, writing class
+*c* in its cycle *c*, with that time. Until every port has finished:
 
 - ``hostN_req_tready`` is low and ``hostN_rsp_tvalid`` is low;
 - ``eng_rst_n`` is low, no engine request is sent, no credit is returned,
@@ -633,9 +644,12 @@ finished:
 
 ``STATUS`` bit 1 is set by the reset and stays set until written with 1.
 Descriptors, responses and credits in flight when ``rst_n`` falls are lost.
-Host and engine ports are usable from the first cycle after
-``eng_rst_n`` rises: a descriptor offered in that cycle is taken when
-``tready`` is high.
+The ports can still take and send up to the third ``clk`` edge after
+``rst_n`` falls, and what they take or send then is lost. From then on
+``hostN_req_tready``, ``hostN_rsp_tvalid`` and ``eng_rst_n`` are low. Host
+and engine ports are usable from the first cycle after ``eng_rst_n`` rises:
+a descriptor offered in that cycle is taken when ``tready`` is high.
+``hostN_req_tready`` can rise up to two cycles before ``eng_rst_n``.
 
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~
