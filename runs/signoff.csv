@@ -1,5 +1,5 @@
 name,figure,value
-htb_port,bench_cycles,4897
+htb_port,bench_cycles,4898
 htb_port,bench_dispatched_per_cycle,3.976
 htb_port,bench_policed_per_cycle,8
 htb_port,bench_responses_per_cycle,3.973
