@@ -78,12 +78,12 @@
       "+test=hazard",
       "+test=limits",
       "+test=ecc",
-      "+test=full",
+      "+test=full,full_window",
       "+test=calendar",
-      "+test=crossbar",
+      "+test=crossbar,same_arrival",
       "+test=reset",
-      "+test=hreset",
-      "+test=ahb"
+      "+test=hreset,status_hreset",
+      "+test=ahb,stray_burst"
     ]
   },
   "spec": "doc/interface.rst",

@@ -226,6 +226,11 @@ module htb_tb;
   int worst_held = 0;
   int pairs_checked = 0;
 
+  // A run can name several tests, comma separated, each from its own power-up, because the sign-off
+  // takes at most twelve runs. The watchdog counts from the start of the current test.
+  string tests [$];
+  longint test_start = 0;
+
   function automatic int unsigned random32();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 7;
@@ -303,8 +308,8 @@ module htb_tb;
       $display("BENCH FAIL: %0d errors, the first at cycle %0d", error_total(), first_error);
       $finish;
     end
-    if (cycle() > watchdog) begin
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle()));
+    if (cycle() - test_start > watchdog) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle() - test_start));
     end
   end
 
@@ -620,6 +625,10 @@ module htb_tb;
   task automatic pass();
     u_score.final_check();
     report();
+    if (error_total() == 0 && tests.size() > 0) begin
+      $display("test %s passed", test);
+      return;
+    end
     if (error_total() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3075,27 +3084,597 @@ module htb_tb;
     pass();
   endtask
 
+  // classes 0 to 3 of every port pass whatever they carry
+  task automatic open_classes();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++) begin
+      configure_class(-1, c, 65535, 4095, 65535, 4095);
+    end
+    configure_aggregate(-1, 65535, 4095);
+  endtask
+
+  // the engine whose oldest held response is port p's slot, or -1
+  function automatic int holder_of(int p, int slot);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (u_engines.work[e].size() > 0 && u_engines.work[e][0][TAG_PORT_LSB +: 3] == 3'(p) &&
+          u_engines.work[e][0][134:128] == 7'(slot)) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_dispatched(int p, int count, string what);
+    int wait_count;
+    wait_count = 0;
+    while (u_score.taken[p] < count || u_score.dispatched[p] < u_score.admitted[p]) begin
+      @(negedge clk);
+      wait_count++;
+      if (wait_count > 300) begin
+        u_score.show_ports();
+        fail($sformatf("bench: descriptors of port %0d for the %s not sent", p, what));
+      end
+    end
+    clocks(4);
+  endtask
+
+  task automatic wait_answered(int p, int first, int count, int limit, string what);
+    int wait_count;
+    wait_count = 0;
+    while (u_score.answered[p] < first + count) begin
+      @(negedge clk);
+      wait_count++;
+      if (wait_count > limit) begin
+        check(0, $sformatf("port %0d: %0d of %0d responses at the host %0d cycles after the %s", p,
+                           u_score.answered[p] - first, count, limit, what));
+        u_engines.show();
+        u_score.show_ports();
+        return;
+      end
+    end
+  endtask
+
+  // a short stream on port p with free engines, to see that the port still answers in time
+  task automatic stream_after(int p, int count);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, random_range(1, 6), 3, 100);
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < count; i++) begin
+      u_hosts.push(p, random_range(0, 3), random_range(1, 60));
+    end
+    u_hosts.scripted(p);
+    wait_scripts(200);
+    drain(500);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 1, 0, 100);
+    end
+  endtask
+
+  // Port p takes 4 x depth descriptors, which go to the four engines in turn from engine start on, and
+  // the engines hold them. Slot k, the oldest awaited, and slot k + offset then arrive in one cycle. The
+  // engines of the two other slots among the first four follow after late[0] and late[1] cycles, in slot
+  // order, with all they hold, and the rest comes a cycle after the last of them. The crossbar's engine
+  // order rotates every cycle, so the release is made at a given phase of it.
+  task automatic same_arrival_round(int p, int start, int depth, int offset, int phase, int late [2]);
+    int r;
+    int last;
+    int first;
+    int holder [4];
+    int delay [4];
+    int other;
+    int final_delay;
+    longint released;
+    r = (p + 4) % NUM_PORTS;
+    drain(500);
+    dispatch_alone(r, last);
+    while ((last + 1) % NUM_ENGINES != start) begin
+      dispatch_alone(r, last);
+    end
+    drain(500);
+
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.hold[e] = 1;
+    end
+    first = u_score.taken[p];
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4 * depth; i++) begin
+      u_hosts.push(p, i % 4, 20 + i);
+    end
+    u_hosts.scripted(p);
+    wait_dispatched(p, first + 4 * depth, "same-arrival test");
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      holder[i] = holder_of(p, (first + i) % REORDER_ENTRIES);
+      if (holder[i] != (start + i) % NUM_ENGINES) begin
+        u_engines.show();
+        fail($sformatf("bench: port %0d slot %0d held by engine %0d, not by engine %0d", p, (first + i) % REORDER_ENTRIES,
+                       holder[i], (start + i) % NUM_ENGINES));
+      end
+    end
+
+    // release times in slot order
+    delay[0] = 0;
+    delay[offset] = 0;
+    other = 0;
+    final_delay = 0;
+    /* verilator unroll_disable */
+    for (int i = 1; i < 4; i++) begin
+      if (i != offset) begin
+        delay[i] = late[other];
+        final_delay = late[other] > final_delay ? late[other] : final_delay;
+        other++;
+      end
+    end
+
+    while (cycle() % 4 != phase) begin
+      @(negedge clk);
+    end
+    released = cycle();
+    u_engines.let_through[holder[0]] = 1;
+    u_engines.let_through[holder[offset]] = 1;
+    /* verilator unroll_disable */
+    for (int t = 1; t <= final_delay + 1; t++) begin
+      @(negedge clk);
+      /* verilator unroll_disable */
+      for (int i = 1; i < 4; i++) begin
+        if (i != offset && delay[i] == t) begin
+          u_engines.hold[holder[i]] = 0;
+        end
+      end
+    end
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.hold[e] = 0;
+    end
+    check(u_score.expect_east[p][first % u_score.RING] == u_score.expect_east[p][(first + offset) % u_score.RING] &&
+          u_score.expect_east[p][first % u_score.RING] > released,
+          $sformatf("bench: port %0d slots %0d and %0d did not arrive in one cycle", p, first % REORDER_ENTRIES,
+                    (first + offset) % REORDER_ENTRIES));
+    wait_answered(p, first, 4 * depth, 300, $sformatf("same-arrival release of slots %0d and %0d (engines %0d and %0d, phase %0d)",
+                                                       first % REORDER_ENTRIES, (first + offset) % REORDER_ENTRIES,
+                                                       holder[0], holder[offset], phase));
+    stream_after(p, 24);
+  endtask
+
+  function automatic void clear_latency();
+    u_score.worst_in_order = 0;
+    u_score.worst_head = 0;
+  endfunction
+
+  function automatic void check_latency(string what);
+    $display("%s: worst in-order response %0d cycles after the east pins, oldest awaited %0d cycles", what,
+             u_score.worst_in_order, u_score.worst_head);
+    check(u_score.worst_in_order <= u_score.BOUND,
+          $sformatf("%s: an in-order response left %0d cycles after the east pins, more than %0d", what,
+                    u_score.worst_in_order, u_score.BOUND));
+    check(u_score.worst_head <= u_score.HEAD_BOUND,
+          $sformatf("%s: the oldest awaited response left %0d cycles after the east pins, more than %0d", what,
+                    u_score.worst_head, u_score.HEAD_BOUND));
+  endfunction
+
+  // the oldest awaited slot arrives with slot k + 2 or k + 3 while the slots between are still held
+  task automatic test_same_arrival();
+    int late [2];
+    int rounds;
+    int short_delays [8];
+    int long_delays [4];
+    watchdog = 60000;
+    power_up();
+    open_classes();
+    hosts_ready(100, 0, 1);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 1, 0, 100);
+    end
+    clear_latency();
+    rounds = 0;
+
+    // slot k + 3 with k, the two slots between at every pair of delays from 2 to 7 cycles, each at
+    // every phase of the crossbar's engine order
+    /* verilator unroll_disable */
+    for (int first_late = 2; first_late <= 7; first_late++) begin
+      /* verilator unroll_disable */
+      for (int second_late = 2; second_late <= 7; second_late++) begin
+        /* verilator unroll_disable */
+        for (int phase = 0; phase < 4; phase++) begin
+          late = '{first_late, second_late};
+          same_arrival_round((5 * rounds) % NUM_PORTS, (rounds / 4) % NUM_ENGINES, 4, 3, phase, late);
+          rounds++;
+        end
+      end
+    end
+
+    // slot k + 2 with k, then slots k + 1 and k + 3
+    short_delays = '{1, 2, 3, 4, 5, 6, 8, 12};
+    long_delays = '{1, 3, 5, 9};
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) begin
+      /* verilator unroll_disable */
+      for (int j = 0; j < 4; j++) begin
+        late = '{short_delays[i], long_delays[j]};
+        same_arrival_round((5 * rounds) % NUM_PORTS, rounds % NUM_ENGINES, 4, 2, (rounds / 4) % 4, late);
+        rounds++;
+      end
+    end
+    check_latency($sformatf("same arrival, %0d rounds", rounds));
+
+    // all ports afterwards
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, random_range(1, 20), random_range(0, 10), random_range(60, 100));
+    end
+    hosts_random(90, 0, 3, 1, 100);
+    clocks(800);
+    drain(3000);
+    check_latency("same arrival, traffic afterwards");
+    pass();
+  endtask
+
+  // place of port p's slot in engine e's held responses, or -1
+  function automatic int place_of(int e, int p, int slot);
+    /* verilator unroll_disable */
+    for (int i = 0; i < u_engines.work[e].size(); i++) begin
+      if (u_engines.work[e][i][TAG_PORT_LSB +: 3] == 3'(p) && u_engines.work[e][i][134:128] == 7'(slot)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Every slot of port p is in use and held at the engines, with the oldest awaited slot at the front of
+  // engine head and the youngest behind everything else at the engine before it. All that is ahead of the
+  // youngest is let out first, then the oldest and the youngest arrive in one cycle. With a pair, port q's
+  // two next slots arrive together in the cycle before, the second at engine head. That second response
+  // then waits a cycle for the first and holds the engine's turn, so the oldest cannot leave as it
+  // arrives.
+  task automatic full_window_round(int p, int head, int phase, bit pair);
+    int q;
+    int r;
+    int last;
+    int first;
+    int pair_first;
+    int young_engine;
+    int lead_engine;
+    int targets [NUM_ENGINES];
+    int wait_count;
+    q = (p + 3) % NUM_PORTS;
+    r = (p + 5) % NUM_PORTS;
+    young_engine = (head + NUM_ENGINES - 1) % NUM_ENGINES;
+    lead_engine = (head + 1) % NUM_ENGINES;
+    drain(500);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.hold[e] = 1;
+    end
+
+    // port q's pair, then port p from engine head on
+    dispatch_alone(r, last);
+    pair_first = u_score.taken[q];
+    if (pair) begin
+      while ((last + 1) % NUM_ENGINES != lead_engine) begin
+        dispatch_alone(r, last);
+      end
+      dispatch_alone(q, last);
+      while ((last + 1) % NUM_ENGINES != head) begin
+        dispatch_alone(r, last);
+      end
+      dispatch_alone(q, last);
+    end
+    while ((last + 1) % NUM_ENGINES != head) begin
+      dispatch_alone(r, last);
+    end
+    first = u_score.taken[p];
+    /* verilator unroll_disable */
+    for (int i = 0; i < REORDER_ENTRIES; i++) begin
+      u_hosts.push(p, i % 4, 10 + i);
+    end
+    u_hosts.scripted(p);
+    wait_dispatched(p, first + REORDER_ENTRIES, "full-window test");
+    check(!req_tready[p] && u_score.taken[p] - u_score.answered[p] == REORDER_ENTRIES,
+          $sformatf("bench: port %0d holds %0d descriptors, not all %0d slots", p, u_score.taken[p] - u_score.answered[p],
+                    REORDER_ENTRIES));
+
+    // everything ahead of the responses under test goes first
+    targets[head] = place_of(head, pair ? q : p, pair ? (pair_first + 1) % REORDER_ENTRIES : first % REORDER_ENTRIES);
+    targets[young_engine] = place_of(young_engine, p, (first + REORDER_ENTRIES - 1) % REORDER_ENTRIES);
+    targets[lead_engine] = pair ? place_of(lead_engine, q, pair_first % REORDER_ENTRIES) : 0;
+    targets[(head + 2) % NUM_ENGINES] = 0;
+    if (targets[head] < 0 || targets[young_engine] < 0 || targets[lead_engine] < 0 ||
+        (pair && place_of(head, p, first % REORDER_ENTRIES) != targets[head] + 1)) begin
+      u_engines.show();
+      fail($sformatf("bench: port %0d's responses for the full-window test are not where the engine order puts them", p));
+    end
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.let_through[e] = targets[e];
+    end
+    wait_count = 0;
+    while (u_engines.let_through[0] + u_engines.let_through[1] + u_engines.let_through[2] + u_engines.let_through[3] > 0) begin
+      @(negedge clk);
+      wait_count++;
+      if (wait_count > 300) begin
+        u_engines.show();
+        fail("bench: responses of the full-window test not sent");
+      end
+    end
+    clocks(30);
+    check(u_score.answered[p] == first, $sformatf("port %0d answered slot %0d before its oldest awaited slot %0d arrived",
+                                                  p, u_score.answered[p] % REORDER_ENTRIES, first % REORDER_ENTRIES));
+
+    while (cycle() % 4 != phase) begin
+      @(negedge clk);
+    end
+    if (pair) begin
+      u_engines.let_through[lead_engine] = 1;
+      u_engines.let_through[head] = 2;
+      @(negedge clk);
+    end else begin
+      u_engines.let_through[head] = 1;
+    end
+    u_engines.let_through[young_engine] = 1;
+    clocks(2);
+    check(u_score.expect_east[p][first % u_score.RING] == u_score.expect_east[p][(first + REORDER_ENTRIES - 1) % u_score.RING] &&
+          (!pair || (u_score.expect_east[q][pair_first % u_score.RING] == u_score.expect_east[p][first % u_score.RING] - 1 &&
+                     u_score.expect_east[q][(pair_first + 1) % u_score.RING] == u_score.expect_east[p][first % u_score.RING] - 1)),
+          $sformatf("bench: port %0d slots %0d and %0d did not arrive as planned", p, first % REORDER_ENTRIES,
+                    (first + REORDER_ENTRIES - 1) % REORDER_ENTRIES));
+    wait_answered(p, first, 1, 40, $sformatf("oldest awaited slot %0d and youngest %0d arrived together (engines %0d and %0d, phase %0d%s)",
+                                              first % REORDER_ENTRIES, (first + REORDER_ENTRIES - 1) % REORDER_ENTRIES, head,
+                                              young_engine, phase, pair ? ", after a pair of another port" : ""));
+
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.hold[e] = 0;
+    end
+    wait_answered(p, first, REORDER_ENTRIES, 300, $sformatf("release of port %0d's last responses", p));
+    drain(500);
+  endtask
+
+  // all reorder slots of a port in use, and its oldest and youngest slots arrive together
+  task automatic test_full_window();
+    int rounds;
+    watchdog = 40000;
+    power_up();
+    open_classes();
+    hosts_ready(100, 0, 1);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, 1, 0, 100);
+    end
+    clear_latency();
+    rounds = 0;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 8; round++) begin
+      full_window_round((3 * round + 1) % NUM_PORTS, round % NUM_ENGINES, (round / 2) % 4, round % 2 == 1);
+      rounds++;
+    end
+    check_latency($sformatf("full window, %0d rounds", rounds));
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, random_range(1, 20), random_range(0, 10), random_range(60, 100));
+    end
+    hosts_random(90, 0, 3, 1, 100);
+    clocks(600);
+    drain(3000);
+    pass();
+  endtask
+
+  // Every engine in mask sends a stray in every spacing-th cycle of length cycles, all from the same cycle
+  // on. ENG_STRAY is read once the last stray has had time to be counted.
+  task automatic stray_burst(int mask, int length, int spacing, output int sent, output logic [31:0] counted);
+    int seen_first;
+    int seen_last;
+    write(ENG_STRAY, 32'd0);
+    expect_read(ENG_STRAY, 32'd0);
+    sent = 0;
+    seen_first = 0;
+    @(negedge clk);
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      seen_first += u_score.strays[e];
+      u_score.allow_stray[e] = 0;
+      if (mask[e]) begin
+        /* verilator unroll_disable */
+        for (int c = 0; c < length; c++) begin
+          u_engines.stray_plan[e].push_back(c % spacing == 0);
+          u_score.allow_stray[e] += int'(c % spacing == 0);
+        end
+        sent += u_score.allow_stray[e];
+      end
+    end
+    clocks(length + 100);
+    seen_last = 0;
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      seen_last += u_score.strays[e];
+      u_score.allow_stray[e] = 0;
+    end
+    check(seen_last - seen_first == sent, $sformatf("bench: %0d stray responses seen at the pins, %0d planned", seen_last - seen_first, sent));
+    read(ENG_STRAY, counted);
+  endtask
+
+  function automatic string engine_list(int mask);
+    string text;
+    text = "";
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (mask[e]) begin
+        if (text.len() > 0) begin
+          text = {text, ", "};
+        end
+        text = {text, $sformatf("%0d", e)};
+      end
+    end
+    if (text.len() > 1) begin
+      return {"engines ", text};
+    end
+    return {"engine ", text};
+  endfunction
+
+  // several engines sending strays in the same cycles, within and beyond their six credits
+  task automatic test_stray_burst();
+    int masks [5];
+    int lengths [5];
+    int spacings [5];
+    int sent [5];
+    logic [31:0] counted [5];
+    string what;
+    watchdog = 20000;
+    power_up();
+    configure_common();
+    hosts_ready(100, 0, 1);
+    masks = '{4'b1000, 4'b1111, 4'b1111, 4'b0101, 4'b1111};
+    lengths = '{12, 6, 10, 20, 32};
+    spacings = '{1, 1, 1, 1, 2};
+    /* verilator unroll_disable */
+    for (int i = 0; i < 5; i++) begin
+      stray_burst(masks[i], lengths[i], spacings[i], sent[i], counted[i]);
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 5; i++) begin
+      what = $sformatf("%s, a stray in every cycle for %0d cycles", engine_list(masks[i]), lengths[i]);
+      if (spacings[i] == 2) begin
+        what = $sformatf("%s, a stray in every second cycle for %0d cycles", engine_list(masks[i]), lengths[i]);
+      end
+      $display("%s: %0d sent, ENG_STRAY %0d", what, sent[i], counted[i]);
+      check(counted[i] == 32'(sent[i]), $sformatf("%s: ENG_STRAY %0d, expected %0d", what, counted[i], sent[i]));
+    end
+
+    // the strays took no buffer entry, so traffic goes on
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, random_range(2, 12), 4, 90);
+    end
+    hosts_random(90, 0, 7, 1, 200);
+    clocks(400);
+    drain(3000);
+    expect_read(ENG_STRAY, 32'(sent[4]));
+    pass();
+  endtask
+
+  // hresetn alone, between hclk edges
+  task automatic pulse_hresetn(int length);
+    @(negedge hclk);
+    #(0.3);
+    hresetn = 1'b0;
+    hclocks(length);
+    #(0.4);
+    hresetn = 1'b1;
+  endtask
+
+  // STATUS bit 1 across hresetn alone, set and cleared, with host traffic going on
+  task automatic test_status_hreset();
+    logic [31:0] value [6];
+    logic [31:0] expected [6];
+    string what [6];
+    watchdog = 20000;
+    power_up();
+    configure_common();
+    /* verilator unroll_disable */
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      u_engines.setup(e, random_range(2, 16), 4, 90);
+    end
+    hosts_ready(90, 3, 10);
+    hosts_random(70, 0, 7, 1, 200);
+    clocks(100);
+
+    // set by the power-up, kept through hresetn
+    what[0] = "after power-up";
+    expected[0] = 32'h3;
+    read(STATUS, value[0]);
+    pulse_hresetn(3);
+    what[1] = "after hresetn alone, bit 1 set";
+    expected[1] = 32'h3;
+    read(STATUS, value[1]);
+    pulse_hresetn(1);
+    hclocks(1);
+    what[2] = "after a second hresetn, bit 1 set";
+    expected[2] = 32'h3;
+    read(STATUS, value[2]);
+
+    // cleared, and still clear after hresetn
+    write(STATUS, 32'h2);
+    what[3] = "after writing 1 to bit 1";
+    expected[3] = 32'h1;
+    read(STATUS, value[3]);
+    pulse_hresetn(3);
+    what[4] = "after hresetn alone, bit 1 cleared";
+    expected[4] = 32'h1;
+    read(STATUS, value[4]);
+
+    // rst_n sets it again
+    assert_reset();
+    clocks(10);
+    release_reset();
+    wait_ready(release_cycle);
+    hclocks(8);
+    what[5] = "after rst_n";
+    expected[5] = 32'h3;
+    read(STATUS, value[5]);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) begin
+      check(value[i] == expected[i], $sformatf("STATUS %h %s, expected %h", value[i], what[i], expected[i]));
+    end
+    configure_common();
+    hosts_random(70, 0, 7, 1, 200);
+    clocks(200);
+    drain(2000);
+    pass();
+  endtask
+
   initial begin
-    void'($value$plusargs("test=%s", test));
+    string list;
+    int from;
+    list = test;
+    void'($value$plusargs("test=%s", list));
     void'($value$plusargs("seed=%d", seed));
     random_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
     void'(random32());
-    $display("test %s seed %0d", test, seed);
-    case (test)
-      "workload": test_workload();
-      "random": test_random(1);
-      "stress": test_random(2);
-      "hazard": test_hazard();
-      "limits": test_limits();
-      "ecc": test_ecc();
-      "full": test_full();
-      "calendar": test_calendar();
-      "reset": test_reset();
-      "hreset": test_hreset();
-      "ahb": test_ahb();
-      "crossbar": test_crossbar();
-      default: fail($sformatf("no test named %s", test));
-    endcase
+    from = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    /* verilator unroll_disable */
+    while (tests.size() > 0) begin
+      test = tests.pop_front();
+      if (cycle() > 0) begin
+        u_hosts.abandon();
+        u_hosts.defaults();
+        u_engines.defaults();
+        @(negedge clk);
+      end
+      test_start = cycle();
+      $display("test %s seed %0d", test, seed);
+      case (test)
+        "workload": test_workload();
+        "random": test_random(1);
+        "stress": test_random(2);
+        "hazard": test_hazard();
+        "limits": test_limits();
+        "ecc": test_ecc();
+        "full": test_full();
+        "calendar": test_calendar();
+        "reset": test_reset();
+        "hreset": test_hreset();
+        "ahb": test_ahb();
+        "crossbar": test_crossbar();
+        "same_arrival": test_same_arrival();
+        "full_window": test_full_window();
+        "stray_burst": test_stray_burst();
+        "status_hreset": test_status_hreset();
+        default: fail($sformatf("no test named %s", test));
+      endcase
+    end
   end
 
 endmodule

@@ -29,6 +29,12 @@ module htb_tb_engines
   int flood = 0;
   int flood_engine = 0;
 
+  // per engine and cycle, a stray response or none, also regardless of credits
+  bit stray_plan [NUM_ENGINES][$];
+
+  // responses still let out while an engine is held
+  int let_through [NUM_ENGINES];
+
   int errors = 0;
   longint cycle = 0;
   bit idle_now = 1;
@@ -60,15 +66,8 @@ module htb_tb_engines
     value = 1;
     void'($value$plusargs("seed=%d", value));
     seed(value);
+    defaults();
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      latency[e] = 2 + 3 * e;
-      jitter[e] = 0;
-      service_percent[e] = 100;
-      stall[e] = 0;
-      hold[e] = 0;
-      inject_stray[e] = 0;
-      inject_slot[e] = 0;
-      injected_slot[e] = '0;
       last_ready[e] = 0;
       credits[e] = RSP_BUFFER_ENTRIES;
       received[e] = 0;
@@ -122,6 +121,25 @@ module htb_tb_engines
     end
   endfunction
 
+  // settings as a test finds them
+  function automatic void defaults();
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      latency[e] = 2 + 3 * e;
+      jitter[e] = 0;
+      service_percent[e] = 100;
+      stall[e] = 0;
+      hold[e] = 0;
+      inject_stray[e] = 0;
+      inject_slot[e] = 0;
+      injected_slot[e] = '0;
+      stray_plan[e].delete();
+      let_through[e] = 0;
+    end
+    flood = 0;
+    noise_in_reset = 0;
+    noise_every_cycle = 0;
+  endfunction
+
   function automatic void setup(int e, int cycles, int spread, int percent);
     latency[e] = cycles;
     jitter[e] = spread;
@@ -133,6 +151,7 @@ module htb_tb_engines
   always @(posedge clk) begin
     logic [134:0] request;
     longint ready;
+    bit planned;
     cycle++;
     reset_seen |= !eng_rst_n;
     running = eng_rst_n && reset_seen;
@@ -182,15 +201,21 @@ module htb_tb_engines
         // a ready response uses a credit as soon as there is one
         valid_out[e] <= 1'b0;
         rsp_data[e] <= noise();
-        if (inject_stray[e] > 0 && idle(e) && credits[e] > 0) begin
+        planned = stray_plan[e].size() > 0 ? stray_plan[e].pop_front() : 1'b0;
+        if (planned && idle(e)) begin
+          valid_out[e] <= 1'b1;
+        end else if (inject_stray[e] > 0 && idle(e) && credits[e] > 0) begin
           inject_stray[e]--;
           credits[e]--;
           valid_out[e] <= 1'b1;
-        end else if (!hold[e] && work[e].size() > 0 && ready_at[e][0] <= cycle && credits[e] > 0) begin
+        end else if ((!hold[e] || let_through[e] > 0) && work[e].size() > 0 && ready_at[e][0] <= cycle && credits[e] > 0) begin
           request = work[e].pop_front();
           void'(ready_at[e].pop_front());
           credits[e]--;
           answered[e]++;
+          if (hold[e]) begin
+            let_through[e]--;
+          end
           valid_out[e] <= 1'b1;
           rsp_data[e] <= {inject_slot[e] ? injected_slot[e] : request[134:128], engine_result(request[134:128], request[127:0])};
           inject_slot[e] = 0;

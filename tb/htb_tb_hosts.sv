@@ -37,19 +37,9 @@ module htb_tb_hosts
     value = 1;
     void'($value$plusargs("seed=%d", value));
     seed(value);
+    defaults();
     for (int p = 0; p < NUM_PORTS; p++) begin
-      enable[p] = 0;
-      valid_percent[p] = 100;
-      class_low[p] = 0;
-      class_high[p] = 7;
-      bytes_low[p] = 1;
-      bytes_high[p] = 64;
-      ready_percent[p] = 100;
-      stall_permille[p] = 0;
-      stall_length[p] = 1;
-      use_script[p] = 0;
       uid[p] = 0;
-      stall_left[p] = 0;
     end
     req_tvalid = '0;
     req_tdata = '0;
@@ -73,6 +63,24 @@ module htb_tb_hosts
   function automatic void seed(int unsigned value);
     random_state = {value, 32'h9e37_79b9} ^ 64'h2545_f491_4f6c_dd1d;
     void'(random32());
+  endfunction
+
+  // settings as a test finds them
+  function automatic void defaults();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      enable[p] = 0;
+      valid_percent[p] = 100;
+      class_low[p] = 0;
+      class_high[p] = 7;
+      bytes_low[p] = 1;
+      bytes_high[p] = 64;
+      ready_percent[p] = 100;
+      stall_permille[p] = 0;
+      stall_length[p] = 1;
+      use_script[p] = 0;
+      stall_left[p] = 0;
+      script[p].delete();
+    end
   endfunction
 
   function automatic logic [127:0] noise();

@@ -52,6 +52,7 @@ module htb_tb_scoreboard
   longint expect_deadline [NUM_PORTS][RING];
   longint expect_anchor [NUM_PORTS][RING];
   longint head_anchor [NUM_PORTS][RING];
+  bit overdue [NUM_PORTS][RING];
   int admit_order [NUM_PORTS][RING];
   bit stuck [NUM_PORTS];
   longint ready_low [NUM_PORTS];
@@ -435,6 +436,10 @@ module htb_tb_scoreboard
                             expect_take[p][index], rsp_tuser[p], rsp_tdata[p], expect_status[p][index], data));
           end
           if (rsp_tready[p]) begin
+            if (overdue[p][index]) begin
+              $display("port %0d descriptor %0d, anchored at cycle %0d, left after %0d cycles", p, answered[p], expect_anchor[p][index],
+                       cycle - expect_anchor[p][index]);
+            end
             if (head_anchor[p][index] >= 0 && ready_low[p] < head_anchor[p][index]) begin
               checked_head++;
               worst_head = int'(cycle - head_anchor[p][index]) > worst_head ? int'(cycle - head_anchor[p][index]) : worst_head;
@@ -483,6 +488,7 @@ module htb_tb_scoreboard
         expect_east[p][index] = -1;
         expect_deadline[p][index] = -1;
         head_anchor[p][index] = -1;
+        overdue[p][index] = 0;
         status = police(p, req_tdata[p], cycle);
         expect_status[p][index] = status;
         if (status == RSP_RESULT) begin
@@ -622,6 +628,7 @@ module htb_tb_scoreboard
             error($sformatf("port %0d descriptor %0d (%s, anchored at cycle %0d): no response at the host output within %0d cycles",
                             p, answered[p], expect_status[p][index] == RSP_RESULT ? "in-order response" : "drop notice",
                             expect_anchor[p][index], BOUND));
+            overdue[p][index] = 1;
           end
           expect_deadline[p][index] = -1;
         end
