@@ -691,8 +691,9 @@ Requests that meet
        response is never lost; a response to a slot that is free or
        already answered is dropped and counted as a slot error
    * - two to four engines answering one port in one cycle
-     - all are buffered, and the port takes one a cycle, in slot order
-       when the slots lie less than four apart
+     - all are buffered, and the port takes one a cycle. A response whose
+       slot directly follows another's of the same cycle is taken after
+       it, unless it is the port's oldest awaited slot.
    * - two calendar slots naming one port in one cycle
      - the port takes one grant; the other goes to another eligible port
    * - a broadcast write while a port is busy with a descriptor stream

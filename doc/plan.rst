@@ -360,10 +360,13 @@ for another port.
 
 Within an engine, on-time entries go first, then entries that hold their
 port's head slot, then the rest, oldest first in each group. An entry is
-on time when it was its port's head on arrival. It also becomes on time
-when a response of its port with an earlier slot, which arrived in the
-same cycle, leaves on time, and it can leave only once every such response
-has left.
+on time when it was its port's head on arrival. An entry that was not its
+port's head on arrival and whose slot directly follows that of a response
+of its port in another engine, which arrived in the same cycle, records
+that engine and entry as its predecessor. It can leave only once the
+predecessor has left, and it becomes on time when the predecessor leaves on
+time. A head has no predecessor, even when the port's youngest slot lies
+just below it because every slot is in use.
 
 The allocation has two rounds, and the first is settled in the cycle
 before it is used. In that cycle each engine proposes its first entry that
@@ -375,20 +378,28 @@ its entry can still leave. A response that has just arrived as its port's
 head takes its engine's place in the first round, unless the engine's
 proposal is on time, and a proposal of another engine for the same port
 stands back. An engine with no first-round release then takes its first
-entry for a port that no proposal or head response named and that no
-other such engine holds. This second round needs no arbitration between
-engines. Cycle 1 therefore holds only the checks, the second round and
-the choice. Each entry's on-time and waiting state is updated from the
-registered release ports at the start of the next cycle, so no update
-follows the choice in its own cycle.
+entry that can leave for a port that no first-round release took and whose
+head response or head entry no other engine holds. It leaves every port
+for which an engine before it in the rotating order holds such an entry.
+This second round needs no arbitration between engines, and the first
+engine in that order that holds such an entry always releases one, so the
+allocation releases an entry whenever one can leave for a port that no
+engine serves in the cycle. Cycle 1 therefore holds only the checks, the
+second round and the choice. Each entry's on-time and waiting state is
+updated from the registered releases, by engine and entry, at the start of
+the next cycle, so no update follows the choice in its own cycle.
 
 The partition reports its oldest awaited slot on ``rsp_head_slot``, which
 trails the crossbar by about four cycles. The spine therefore keeps for
 each port a chain slot, the slot after the last response that left in
 order, and a response that matches either on arrival is the port's head.
 Responses of one port that arrive in the same cycle stay in the buffer for
-one cycle unless one of them is the head, and then leave one a cycle in
-slot order, so the partition takes each of them past its SRAM.
+one cycle unless one of them is the head. A run of consecutive slots that
+starts at the head then leaves one a cycle in slot order, so the partition
+takes each of them past its SRAM. A response of the group whose slot does
+not follow another's, such as a slot two after the head while the slot
+between is still at its engine, waits for none of them and leaves as an
+out-of-order response.
 
 The proposals are ranked with the registered head match of the cycle
 before, because ``rsp_head_slot`` arrives late from the partitions. An
@@ -524,7 +535,12 @@ host output in cycle 4. Each later response of the group becomes on time
 when the one before it leaves. It is proposed in that cycle, because the
 proposals count the registered first-round choice as gone, and it leaves
 in the next cycle. The fourth therefore leaves in cycle 4 and is at the
-host output in cycle 7, and each of them passes the partition's SRAM.
+host output in cycle 7, and each of them passes the partition's SRAM. A
+response that arrives with the group but does not continue its run of
+slots, such as a slot two or three after the oldest while the slots between
+are still at their engines, or the port's youngest slot beside the oldest
+when every slot is in use, is the predecessor of none of them, so the count
+holds with it.
 
 Two cases add to this count. When neither names the oldest response in
 cycle 0, the group stays in the buffer in cycle 1 and is ranked as on time
@@ -533,8 +549,9 @@ host by cycle 0, so ``rsp_head_slot`` names it in cycle 1, the oldest
 response is on time in cycle 2 and leaves then, and the fourth response
 is at the host output in cycle 8. An older on-time entry of another port
 in the same engine also goes first, and each such entry costs one cycle.
-The count above does not bound these cases, and the testbench asserts the
-limit on every in-order response.
+The count does not bound that case. The testbench asserts the limit on
+every in-order response, and the worst of the 10,673 in its runs at 7f1eec8
+is 8 cycles.
 
 A drop notice takes its slot at S6 in cycle 6. When the slot is the head and
 the host output register is free, the reorder stage loads the notice in
@@ -1164,7 +1181,9 @@ protocol and the policing pipeline are model-checked in Murphi before their
 RTL is written, at the smallest sizes at which requests collide. The
 self-checking SystemVerilog testbench is written from Interface
 independently of the RTL. Its runs are selected by ``+test`` (and
-``+seed``) and are all run by ``make bench`` through ``signoff``.
+``+seed``) and are all run by ``make bench`` through ``signoff``. A
+``+test`` value may list several tests, separated by commas, which run one
+after another, each from its own power-up.
 
 .. list-table::
    :header-rows: 1
@@ -1205,6 +1224,18 @@ independently of the RTL. Its runs are selected by ``+test`` (and
        awaited, the oldest awaited slot behind held responses (also across
        the slot wrap) with its credit two cycles after the response,
        ``ENG_STRAY`` saturation after 65,535 strays, recovery by ``rst_n``
+   * - ``same_arrival`` (with ``crossbar``)
+     - a port's oldest awaited slot arriving with the slot two or three
+       after it while the slots between are still at their engines, at
+       every delay pair of those slots from 2 to 7 cycles and every engine
+       phase, with the 8-cycle bound an error
+   * - ``full_window`` (with ``full``)
+     - every reorder slot of a port in use, its oldest awaited and youngest
+       slots arriving together, also behind a pair of another port's
+       responses on the head's engine
+   * - ``stray_burst`` (with ``ahb``)
+     - strays of several engines in the same and in consecutive cycles,
+       within and beyond their credits, counted exactly in ``ENG_STRAY``
    * - ``reset``
      - ``rst_n`` alone in mid-traffic and during a register write, the
        initialization pass (``eng_rst_n`` no sooner than 128 cycles after
@@ -1216,6 +1247,9 @@ independently of the RTL. Its runs are selected by ``+test`` (and
      - ``hresetn`` alone at several points of an access while host traffic
        goes on, a cut broadcast write, an access in the first cycle after
        the reset
+   * - ``status_hreset`` (with ``hreset``)
+     - ``STATUS`` bit 1 across ``hresetn`` alone, set and cleared, and set
+       again by ``rst_n``
    * - ``ahb``
      - the register map, every ERROR case, sizes and alignment, the
        broadcast window, IDLE and BUSY transfers, a broadcast write while
