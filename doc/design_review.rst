@@ -53,7 +53,8 @@ are those of Design plan, Verification plan.
        ``tready`` stays low and the AHB slave answers ERROR until it ends,
        and a sticky status bit records the reset.
      - ``reset`` (a descriptor and an access in the first cycle after the
-       reset, reset values after the initialization pass)
+       reset, reset values after the initialization pass),
+       ``status_hreset`` (the status bit across ``hresetn`` alone)
    * - R4
      - After a reset of one side the bridge pairs the wrong acknowledge.
        ``hresetn`` during write A lets write B be acknowledged by A's
@@ -151,8 +152,9 @@ are those of Design plan, Verification plan.
        after the crossbars. A response with no request outstanding at its
        engine is dropped and counted.
      - ``crossbar`` (a response with no request outstanding,
-       ``ENG_STRAY``), ``reset`` (engine inputs while ``eng_rst_n`` is
-       low), Murphi ``engine_protocol``
+       ``ENG_STRAY``), ``stray_burst`` (strays of several engines in the
+       same and consecutive cycles), ``reset`` (engine inputs while
+       ``eng_rst_n`` is low), Murphi ``engine_protocol``
    * - R13
      - The flops implied at the top (buffers, order FIFOs, two spine
        stages each way, engine registers) reach 9,000 to 11,500, so the
@@ -264,5 +266,5 @@ are those of Design plan, Verification plan.
        first. The top synthesizes to 37,421 cells, and the response path is
        four cycles, seven with three older responses of the port in the
        same cycle.
-     - ``crossbar`` and ``workload``, the in-order response bound asserted
-       in every bench run, ``top-synth`` and the ``signoff`` size check
+     - ``crossbar``, ``same_arrival``, ``full_window`` and ``workload``,
+       the in-order response bound asserted in every bench run, ``top-synth`` and the ``signoff`` size check
