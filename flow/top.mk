@@ -129,8 +129,14 @@ $(TOP_REPORTS)/placed_congestion.log: $(TOP_RESULTS)/3_place.odb $(call content_
 	  openroad -exit -no_splash -threads $(TOP_CORES) $(TOP_HOOKS)/congestion.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
 
 # clock: trunk and H-tree by script, then the spine and hclk trees below their taps
-$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,$(TOP_STAMPS)/4_1_cts,$(TOP_HOOKS)/htree.tcl $(TOP_HOOKS)/clusters.tcl $(TOP_HOOKS)/lockup.tcl $(CURDIR)/flow/lib/net_names.tcl $(TOP_SDC))
+# The repair against the built tree runs in a second session (see htree.tcl).
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,$(TOP_STAMPS)/4_1_cts,$(TOP_HOOKS)/htree.tcl \
+  $(TOP_HOOKS)/htree_repair.tcl $(TOP_HOOKS)/place_near.tcl $(TOP_HOOKS)/clusters.tcl $(TOP_HOOKS)/lockup.tcl \
+  $(CURDIR)/flow/lib/net_names.tcl $(TOP_SDC))
+	rm -f $(TOP_RESULTS)/4_0_htree_built.odb
 	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/htree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	test -s $(TOP_RESULTS)/4_0_htree_built.odb
+	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/htree_repair.tcl RUN_LOG_NAME_STEM=4_1_cts_repair
 	test -s $@
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
