@@ -334,3 +334,17 @@ and 60 um gained 12 ps on estimates and lost it at global route, macro
 sink clustering at 20 / 150 stopped the tree builder (signal 6 in
 ``SinkClustering::findBestMatching``), and no fanout limit made the
 tree later.
+
+Rebuilt for the RTL repair
+--------------------------
+
+The RTL repair of the response crossbar, the stray counter and the
+``STATUS`` reset bit changes no source of the partition. The partition was
+rebuilt from an empty build folder with ``make signoff-build-htb_port``
+(4 threads, 48 min, 10:06 to 10:54) and its whole run made at 81620c8 and
+again at 20be33d, after the bench gained its four new runs. Both ended
+SIGNOFF PASS with 28 checks and run 6's figures to the last digit (setup
++0.001231 ns, hold +0.007792 ns, wire length 185,811 um, power 58.25 mW),
+recorded in ``runs/signoff.csv``. The lock check now applies and passes. The
+bench through the top takes 4,898 cycles for the workload figures (4,897
+before the repair).
