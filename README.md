@@ -8,20 +8,20 @@ Albacete-HTB is the host front end of a search coprocessor in ASAP7 at 850 MHz. 
 
 ## Targets and results
 
-Figures come from the runs named beside them. The partition's come from its whole `signoff` run on its rebuild at b3e9a95 (side 105.84 um), made in a clean tree at 4 threads, except where another run is named; `make signoff` from a clean checkout at 85022c3 rebuilt it to the same figures and recorded them in `runs/signoff.csv`. The top's come from its eighth pass: the sixth pass's placement (built from synthesis with the top flow of the sixth pass on the partition of b3e9a95), then the clock stage of 0bd5498, the held route, global route with its repairs and nine detailed-route iterations of c37e89d, and the ECO of 2382f5b (threshold-voltage swaps on the routed wires), with its final stage and GDS; its whole `signoff` run at 2382f5b failed only routing and drc, and only on their stale pending rows, and the run with those rows removed is recorded in `runs/signoff.csv` at a4e0821 (runs/htb_top_closure.rst, section Eighth pass). Flat timing in both modes, the tap report on extraction, the design targets, scan shift and the partition budgets ran on that layout at 2382f5b and a4e0821 (runs/own_checks.rst, section Eighth pass); the four-state run last ran on the synthesized netlists.
+Figures come from the runs named beside them. The partition's slack, clock, IR and power figures come from run 6 of its boundary budgets (7c7abdf), which its rebuild from an empty build folder for the RTL repair repeated to the last digit in its whole `signoff` run at 20be33d (SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv`); other partition rows name their runs. The top's come from its eighth pass: the sixth pass's placement (built from synthesis with the top flow of the sixth pass on the partition of b3e9a95), then the clock stage of 0bd5498, the held route, global route with its repairs and nine detailed-route iterations of c37e89d, and the ECO of 2382f5b (threshold-voltage swaps on the routed wires), with its final stage and GDS; its whole `signoff` run at 2382f5b failed only routing and drc, and only on their stale pending rows, and the run with those rows removed is recorded in `runs/signoff.csv` at a4e0821 (runs/htb_top_closure.rst, section Eighth pass). Flat timing in both modes, the tap report on extraction, the design targets, scan shift and the partition budgets ran on that layout at 2382f5b and a4e0821 (runs/own_checks.rst, section Eighth pass); the four-state run last ran on the synthesized netlists.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | policed descriptors a cycle | 7.95 or more | 8.000 | signoff bench, edca90a; top signoff run, 360ce47 |
 | dispatches a cycle | 3.95 or more | 3.976 | same runs |
 | engine responses a cycle | 3.95 or more | 3.973 | same runs |
-| bench runs passing on the RTL | 12 of 12 | 12 of 12 (16 of 16 with the added cases) | signoff bench, edca90a; bd81dd8; top signoff run, 3324f3e |
-| mutants caught, all modules (top draw) | 26 of 30 | 27 of 30, 19 of 20 control | top signoff run, 360ce47 |
-| mutants caught, partition draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff htb_port, b17270e |
-| coverage, lines and branches | 90% | 99.8%, 99.3% (partition); 99.3%, 98.7% (top) | signoff, b17270e and 2432cc3; in CI |
+| bench runs passing on the RTL | 12 of 12 | 12 of 12, four of them each followed by a new directed test (`same_arrival`, `full_window`, `stray_burst`, `status_hreset`) that fails on the RTL before a8fd832 | signoff bench (`make test-bench`), 7f1eec8 |
+| mutants caught, all modules (top draw) | 26 of 30 | 28 of 30, 19 of 20 control | `make test-bench`, 7f1eec8 |
+| mutants caught, partition draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff htb_port, 20be33d |
+| coverage, lines and branches | 90% | 99.8%, 99.3% (partition); 99.4%, 98.8% (top) | signoff htb_port, 20be33d; `make test-bench`, 7f1eec8; in CI |
 | partition setup slack, SS with OCV, routed | 0 or more | +0.001 ns | signoff htb_port, run 6 of the boundary budgets (7c7abdf, recorded at 324f91f) on the placement of b3e9a95 |
 | partition hold slack, FF, routed | 0 or more | +0.008 ns | same run |
-| partition whole signoff run | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable outside the checkout); the rebuild at b3e9a95, on which the top passes up to the ninth are built, passed with 28 | signoff htb_port, 7c7abdf (recorded at 324f91f) and b3e9a95 |
+| partition whole signoff run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, run 6's figures to the last digit | signoff htb_port on the partition rebuilt from an empty build folder, 20be33d (also 81620c8), recorded |
 | partition clock slew at typical | 60 ps | 38.6 ps | signoff htb_port, 7c7abdf |
 | partition clock skew, port skew | 60 ps below the tap (plan), 58.8 ps | 46.6 ps, 24.9 ps | same run |
 | partition static IR drop | 1.0% (its share) | 0.81% | same run |
@@ -47,7 +47,7 @@ Figures come from the runs named beside them. The partition's come from its whol
 | partition cells, synthesized | 22,500 (estimate) | 27,253 | signoff htb_port, b17270e |
 | top cells, synthesized | 17,000 (estimate), size bar 51,000 | 41,313 | top signoff run, 3324f3e |
 | decision latency | 8 cycles | 5 cycles by design, asserted in the bench | bench |
-| in-order response latency | 8 cycles | 8 cycles at most, asserted in the bench | bench |
+| in-order response latency | 8 cycles | asserted on every in-order response of the bench: worst 8 cycles over 10,673 responses | signoff bench (`make test-bench`), 7f1eec8 |
 
 Closed: the partition is signed off. Rebuilt at its new side of 105.84 um at b3e9a95, its whole `signoff` run ends SIGNOFF PASS with 28 checks; earlier runs at b17270e, bd81dd8, 039ecac and 3324f3e on the 106.11 um side also passed. The bench, coverage and mutant targets are met at both levels, and coverage runs in CI.
 
@@ -67,11 +67,11 @@ The partition's boundary constraints were set to the tightest copy's budgets fro
 
 The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of four partitions of 105.84 um side (54% starting utilization), 10.37 um channels within a row, a 24.57 um spine between the rows and 4 um strips at the die edge, and at the east end a 3.24 um channel before the response allocation.
 
-RTL freeze is declared. An RTL change needs a reason from a report, a review or a failing test. Two changes were made since, each asked for by an rtl check: the policer's pipeline registers no longer hold constant or repeated bits (b17270e, from the partition's check), and three unpacked register arrays of the top became packed arrays (bd81dd8, from the top's check, which paired the flops of Yosys's regrouped memories with the wrong RTL bits). The bench passes 16 of 16 runs and coverage passes at bd81dd8.
+RTL freeze is declared. An RTL change needs a reason from a report, a review or a failing test. Two changes were asked for by an rtl check: the policer's pipeline registers no longer hold constant or repeated bits (b17270e, from the partition's check), and three unpacked register arrays of the top became packed arrays (bd81dd8, from the top's check, which paired the flops of Yosys's regrouped memories with the wrong RTL bits). The RTL of a8fd832 mends three defects found at the block's ports: same-arrival responses of a port were ordered as if a slot one to three ahead were the next one, which could stop all four response buffers, strays of several engines in consecutive cycles were lost from `ENG_STRAY`, and `hresetn` alone cleared `STATUS` bit 1. Each has a directed bench test that fails before the mend and passes after it, and the bench, coverage and mutant checks pass at 7f1eec8. The partition's sources did not change. The top figures in the table come from layouts of the RTL before a8fd832. The scripts of the cell ECO trial on the tenth pass (`runs/trials/eco_cells.tcl`, `runs/trials/eco_route.tcl`) run at 6f9ee22 on that pass's routed database, outside the build and CI.
 
 `make signoff` builds every level from a clean checkout to GDS, runs both whole `signoff` runs and the own checks. It was run end to end from a clean checkout at 85022c3 (partition at 4 threads, top at 8): the partition's whole run ended SIGNOFF PASS with 27 checks (the lock check does not apply in a tree without the specification's lock), and the top's SIGNOFF OPEN with 24 checks and the eighth pass's figures to the last digit (setup -0.014 ns, 163 slew misses, port skew 79.2 ps, IR 4.13% / 4.20%), since the flow at that commit is the one that built the eighth pass; both runs are recorded in `runs/signoff.csv`. The own checks read the eighth pass's figures again (flat setup -118.8 ps, insertion 675.7 ps and skew 148.1 ps at SS fail, as do the partition budgets; scan shift, taps, design targets and four-state pass), and `make handoff` wrote its 24 views (runs/own_checks.rst, section Whole run from a clean checkout). The run took 6 hours 2 minutes and ended with exit status 2 on those failing checks.
 
-Two mutants of the top draw survive. One is the saturation of the 16-bit ECC single-error counter: the interface can raise it only by one raw write per corrected error, and a directed run that reaches saturation took 2.2 million cycles (245 s on the mutated model, against 24 s allowed a mutant run), so it is not in the bench. The other, a bit of `init_low_seen` in the reset tree, is equivalent in this design, because every partition takes the same reset register and runs an initialization pass that reads no input, so all eight `init_done` bits are equal in every cycle. Each is a weakness of the bench, not a removed test. The third survivor of earlier draws, the "sure" rank of a response proposal, is caught by the crossbar run, which checks that a port's next awaited slot reaches the host in the cycle after its oldest one.
+Two mutants of the top's whole-module draw at 7f1eec8 survive. One is the saturation of the 16-bit ECC single-error counter: the interface can raise it only by one raw write per corrected error, and a directed run that reaches saturation took 2.2 million cycles (245 s on the mutated model, against 24 s allowed a mutant run), so it is not in the bench. The other, a bit of `init_low_seen` in the reset tree, is equivalent in this design, because every partition takes the same reset register and runs an initialization pass that reads no input, so all eight `init_done` bits are equal in every cycle. One mutant of the control draw survives, the condition `half_wrap && age[c] != AGE_FULL` of the policer's age table inverted, which no bench run tells apart within its length. Each is a weakness of the bench, not a removed test. The new directed tests have weaknesses of their own: `same_arrival` catches the ordering defect in one of its 176 rounds, by one and two cycles over the bound, `full_window` catches it only in its rounds where another port's response holds the head's engine, and those rounds were shaped after the repair's change was read, and a run that chains two tests shows only the first failure. `stray_burst` reads `ENG_STRAY` 100 cycles after the last stray, a lag that the specification does not give.
 
 The bench once gave different results in two Verilator builds of identical sources. Two builds at -O1 and -O0 reproduced it in the stress run, and four causes were removed from the bench (the models' seeds set at start-up, a random generator shared between clock jitter and tests, tests acting on the edge at which the models update, and reset edges on clock edges). All twelve runs now give identical logs in both builds.
 
