@@ -237,14 +237,15 @@ closure trials and passes, Eighth pass), and are open.
 Partition boundary budgets
 --------------------------
 
-Each partition copy sees its own boundary timing. ``make partition-budgets``
-reads the flat timing at SS of the routed top and writes, for each copy, the
-arrival at each input pin group and the required time at each output pin
-group, relative to that copy's clock arrival, as one budget SDC per copy.
-On the tenth pass's signoff layout (flat timing at SS on the flow of 4acd564,
-partition of 528ffae) the tightest copy of each group reads (ps; "partition"
-is the partition's own ``func`` constraint, which the partition's sign-off
-reads; its flow times each limit 10 ps harder):
+Each partition copy sees its own boundary timing. ``make
+partition-budgets`` reads the flat timing at SS of the routed top and
+writes, for each copy, the arrival at each input pin group and the required
+time at each output pin group, relative to that copy's clock arrival, as
+one budget SDC per copy. On the eleventh pass's signoff layout (flat timing
+at SS on the repaired RTL, flow of 20be33d, partition of 20be33d) the
+tightest copy of each group reads (ps; "partition" is the partition's own
+``func`` constraint, which the partition's sign-off reads; its flow times
+each limit 10 ps harder):
 
 .. list-table::
    :header-rows: 1
@@ -257,100 +258,101 @@ reads; its flow times each limit 10 ps harder):
      - partition min
    * - ``host_req_*``
      - input
-     - 581.3 (u_port0)
+     - 579.4 (u_port0)
      - 580
-     - -22.8 (u_port3)
+     - -27.9 (u_port3)
      - -30
    * - ``host_req_*``
      - output
-     - 440.7 (u_port3)
+     - 442.6 (u_port2)
      - 470
-     - 82.5 (u_port4)
+     - 80.4 (u_port4)
      - 0
    * - ``host_rsp_*``
      - input
-     - 589.9 (u_port4)
+     - 617.1 (u_port4)
      - 545
-     - 35.2 (u_port7)
+     - 56.5 (u_port3)
      - 0
    * - ``host_rsp_*``
      - output
-     - 517.1 (u_port7)
+     - 528.3 (u_port3)
      - 535
-     - 82.1 (u_port0)
+     - 80.8 (u_port4)
      - 0
    * - ``disp_*``
      - input
-     - 362.8 (u_port7)
+     - 424.6 (u_port3)
      - 706
-     - 42.5 (u_port0)
+     - 20.7 (u_port0)
      - 30
    * - ``disp_*``
      - output
-     - 701.9 (u_port7)
+     - 631.3 (u_port4)
      - 710
-     - 24.3 (u_port5)
+     - 24.3 (u_port2)
      - 0
    * - ``rsp_*``
      - input
-     - 1103.8 (u_port2)
+     - 1102.8 (u_port0)
      - 1050
-     - 117.0 (u_port7)
+     - 78.3 (u_port7)
      - 110
    * - ``rsp_head_slot``
      - output
-     - 907.2 (u_port0)
+     - 912.1 (u_port0)
      - 990
-     - 107.5 (u_port3)
+     - 145.6 (u_port3)
      - 0
    * - ``init_done``
      - output
-     - 369.8 (u_port3)
+     - 370.1 (u_port7)
      - 600
-     - 26.5 (u_port1)
+     - 54.7 (u_port1)
      - 0
    * - ``cfg_*``
      - input
-     - 795.4 (u_port7)
+     - 654.1 (u_port7)
      - 706
-     - 31.6 (u_port0)
+     - 20.2 (u_port0)
      - 5
    * - ``cfg_*``
      - output
-     - 673.0 (u_port3)
+     - 678.2 (u_port7)
      - 735
-     - 86.9 (u_port5)
+     - 74.2 (u_port5)
      - 0
    * - ``rst_n``
      - input
-     - 672.7 (u_port7)
+     - 792.8 (u_port7)
      - 840
-     - 278.2 (u_port1)
+     - 146.3 (u_port0)
      - 30
    * - scan
      - input
-     - 4453.7 (u_port7)
+     - 4447.5 (u_port3)
      - 5000
-     - 23.6 (u_port0)
+     - 32.0 (u_port4)
      - 10
    * - scan
      - output
-     - 4499.1 (u_port7)
+     - 4428.7 (u_port7)
      - 5000
-     - 230.2 (u_port0)
+     - 173.2 (u_port4)
      - 0
 
 Open: the partition's constraints are kinder than the tightest copy in four
-of these limits, so the script fails: ``cfg`` inputs (795.4 ps on
-``u_port7`` against 706), ``host_req`` inputs (581.3 against 580),
-``host_rsp_tready`` (589.9 against 545) and ``rsp`` inputs (1,103.8 on
-``u_port2`` against 1,050). The partition's constraints were set from the
-eighth pass and the trial on its placement (runs/htb_port_route.rst,
-Boundary budgets and port nets), and each top pass moves these budgets by
-tens of ps: in the ninth pass three other limits were over (``disp``
-outputs, ``rsp_head_slot``, ``rsp``). ``rsp_data`` cannot take more than
-about 1,050 ps, which its pin buffer and the response registers' setup
-leave at SS, so the top must deliver it earlier.
+of these limits, so the script fails: ``disp`` inputs at their minimum
+(20.7 ps on ``u_port0`` against 30), ``host_rsp_tready`` (617.1 against
+545) and ``rsp`` inputs at both ends (1,102.8 ps on ``u_port0`` against
+1,050, and 78.3 ps on ``u_port7`` against 110). The partition's constraints
+were set from the eighth pass and the trial on its placement
+(runs/htb_port_route.rst, Boundary budgets and port nets), and each top
+pass moves these budgets by tens of ps: in the ninth pass three other
+limits were over (``disp`` outputs, ``rsp_head_slot``, ``rsp``).
+``rsp_data`` cannot take more than about 1,050 ps, which its pin buffer and
+the response registers' setup leave at SS, so the top must deliver it
+earlier.
 
 Scan ports
 ----------

@@ -459,3 +459,33 @@ nothing, and still fails on any driver that drives a load without
 parasitics. The flush has no delays, so hold in shift is left to the
 shift mode of ``signoff``. The four-state run has not been made on the
 final netlists.
+
+Eleventh pass
+-------------
+
+On the eleventh pass's signoff layout (``build/signoff/htb_top`` of the run
+at ea2109a on the repaired RTL, with the partition's signoff layout of
+20be33d), run at ea2109a::
+
+    flat_timing: slow setup WNS -101.6 ps TNS -2237.3 ps, hold WNS 19.4 ps TNS 0.0 ps
+    flat_timing: slow insertion delay 658.9 ps, skew 112.7 ps over both levels
+    flat_timing: fast setup WNS 171.7 ps TNS 0.0 ps, hold WNS 1.0 ps TNS 0.0 ps
+    flat_timing: fast insertion delay 455.9 ps, skew 101.1 ps over both levels
+    flat_timing: PASS shift_slow
+    flat_timing: PASS shift_fast
+    tap arrival spread: 16.5 ps (limit 20)        (slow, SS.spef)
+    tap arrival spread: 13.7 ps (limit 20)        (fast, FF.spef)
+    scan_shift: PASS htb_port, 4 chains hold all 4621 scan flops
+    scan_shift: PASS htb_top, 42 chains hold all 45864 scan flops
+    targets: htb_top hold_buffers 4.66% of cell area (5514 buffers, 402.9 um2) (limit under 10%)
+    targets: htb_top slvt 8.6% of cells (5014 of 58449) (limit at most 25%)
+    targets: PASS htb_top
+    targets: PASS htb_port
+    four_state: PASS htb_top, 99 control signals known in 779 samples after reset
+
+Flat hold passes at both corners again, and flat setup at SS, insertion
+at SS and skew at both corners fail (listed in ``signoff/pending``; skew at
+FF by 1.1 ps). ``make partition-budgets`` rewrote
+``runs/partition_budgets.rst`` and fails in four limits. The four-state run
+read the synthesized netlists of the repaired RTL. ``make handoff`` was not
+run on this layout.

@@ -12,99 +12,99 @@
      - tightest copy
    * - cfg
      - input
-     - 795.4
+     - 654.1
      - 706
-     - 31.6
+     - 20.2
      - 5
      - u_port7, u_port0
    * - cfg
      - output
-     - 673.0
+     - 678.2
      - 735
-     - 86.9
+     - 74.2
      - 0
-     - u_port3, u_port5
+     - u_port7, u_port5
    * - disp
      - input
-     - 362.8
+     - 424.6
      - 706
-     - 42.5
+     - 20.7
      - 30
-     - u_port7, u_port0
+     - u_port3, u_port0
    * - disp
      - output
-     - 701.9
+     - 631.3
      - 710
      - 24.3
      - 0
-     - u_port7, u_port5
+     - u_port4, u_port2
    * - host_req
      - input
-     - 581.3
+     - 579.4
      - 580
-     - -22.8
+     - -27.9
      - -30
      - u_port0, u_port3
    * - host_req
      - output
-     - 440.7
+     - 442.6
      - 470
-     - 82.5
+     - 80.4
+     - 0
+     - u_port2, u_port4
+   * - host_rsp
+     - input
+     - 617.1
+     - 545
+     - 56.5
+     - 0
+     - u_port4, u_port3
+   * - host_rsp
+     - output
+     - 528.3
+     - 535
+     - 80.8
      - 0
      - u_port3, u_port4
-   * - host_rsp
-     - input
-     - 589.9
-     - 545
-     - 35.2
-     - 0
-     - u_port4, u_port7
-   * - host_rsp
-     - output
-     - 517.1
-     - 535
-     - 82.1
-     - 0
-     - u_port7, u_port0
    * - init_done
      - output
-     - 369.8
+     - 370.1
      - 600
-     - 26.5
+     - 54.7
      - 0
-     - u_port3, u_port1
+     - u_port7, u_port1
    * - rsp
      - input
-     - 1103.8
+     - 1102.8
      - 1050
-     - 117.0
+     - 78.3
      - 110
-     - u_port2, u_port7
+     - u_port0, u_port7
    * - rsp_head_slot
      - output
-     - 907.2
+     - 912.1
      - 990
-     - 107.5
+     - 145.6
      - 0
      - u_port0, u_port3
    * - rst_n
      - input
-     - 672.7
+     - 792.8
      - 840
-     - 278.2
+     - 146.3
      - 30
-     - u_port7, u_port1
+     - u_port7, u_port0
    * - scan
      - input
-     - 4453.7
+     - 4447.5
      - 5000
-     - 23.6
+     - 32.0
      - 10
-     - u_port7, u_port0
+     - u_port3, u_port4
    * - scan
      - output
-     - 4499.1
+     - 4428.7
      - 5000
-     - 230.2
+     - 173.2
      - 0
-     - u_port7, u_port0
+     - u_port7, u_port4

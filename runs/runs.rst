@@ -275,6 +275,60 @@ Runs
      - 806 router violations
      - 107 markers, 62 shorts
      - every failure on the pending list
+   * - partition rebuilt for the RTL repair (81620c8, again at 20be33d)
+     - htb_port
+     - GDS, whole signoff: SIGNOFF PASS, 28 checks
+     - +0.001
+     - 0
+     - +0.008 at FF
+     - 0
+     - 0
+     - 4,522 cell area, die 105.84 x 105.84 um
+   * - top eleventh pass, placement (RTL of a8fd832, flow of 81620c8)
+     - htb_top
+     - global and detailed placement
+     - -0.053
+     - -1.97
+     - not timed (ideal clocks)
+     - not routed
+     - not run
+     - 5,984 um2 synthesized
+   * - top eleventh pass, clock stage (20be33d, two sessions)
+     - htb_top
+     - clock tree, repair on estimates
+     - +0.000
+     - 0
+     - +0.010 after 166 hold buffers
+     - not routed
+     - not run
+     - not recorded
+   * - top eleventh pass, global route (20be33d)
+     - htb_top
+     - global route with repairs
+     - +0.005
+     - 0
+     - +0.002
+     - 130 tracks
+     - not run
+     - 50,031 cells placed
+   * - top eleventh pass, detailed route, ECO and final stage (20be33d)
+     - htb_top
+     - GDS; 17 route iterations, 492 threshold-voltage swaps
+     - -0.034 (flow extraction, after the swaps)
+     - not recorded
+     - +0.001
+     - 1 router violation
+     - not run
+     - 58,449 cells, 8,653.6 um2
+   * - top eleventh pass, whole signoff (ea2109a)
+     - htb_top
+     - whole signoff (28 minutes at -j 12): SIGNOFF OPEN, 25 checks pass
+     - -0.034
+     - -1.03
+     - +0.001 at FF
+     - 0 routing markers
+     - 0
+     - every failure on the pending list
 
 Partition size
 --------------

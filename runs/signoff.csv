@@ -15,20 +15,20 @@ htb_port,setup_slack_ns,0.001231
 htb_port,synth_cells,27253
 htb_port,timed_endpoints,20262
 htb_port,wire_length_um,185811
-htb_top,bench_cycles,4897
+htb_top,bench_cycles,4898
 htb_top,bench_dispatched_per_cycle,3.976
 htb_top,bench_policed_per_cycle,8
 htb_top,bench_responses_per_cycle,3.973
-htb_top,cell_area_um2,8607.48
+htb_top,cell_area_um2,8653.55
 htb_top,core_area_um2,118623
 htb_top,die_area_um2,119414
 htb_top,excepted_endpoints,490
 htb_top,exceptions,18
-htb_top,hold_slack_ns,-0.007051
+htb_top,hold_slack_ns,0.001019
 htb_top,max_delays_ns,7.676
 htb_top,period_ns,1.176
-htb_top,power_mw,492.961
-htb_top,setup_slack_ns,-0.064065
-htb_top,synth_cells,41313
-htb_top,timed_endpoints,46350
-htb_top,wire_length_um,1.46847e+06
+htb_top,power_mw,492.665
+htb_top,setup_slack_ns,-0.033726
+htb_top,synth_cells,41777
+htb_top,timed_endpoints,46722
+htb_top,wire_length_um,1.35241e+06
