@@ -487,5 +487,8 @@ Flat hold passes at both corners again, and flat setup at SS, insertion
 at SS and skew at both corners fail (listed in ``signoff/pending``; skew at
 FF by 1.1 ps). ``make partition-budgets`` rewrote
 ``runs/partition_budgets.rst`` and fails in four limits. The four-state run
-read the synthesized netlists of the repaired RTL. ``make handoff`` was not
-run on this layout.
+read the synthesized netlists of the repaired RTL. ``make handoff`` then
+wrote the views of both levels from these final databases and signoff
+parasitics::
+
+    handoff: 24 views from b737e076c1d39b92475838056fb06631291df390

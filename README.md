@@ -59,7 +59,7 @@ The die is 488.70 x 244.35 um, the outline declared at RTL freeze: two rows of f
 
 RTL freeze is declared. An RTL change needs a reason from a report, a review or a failing test. Two changes were asked for by an rtl check: the policer's pipeline registers no longer hold constant or repeated bits (b17270e, from the partition's check), and three unpacked register arrays of the top became packed arrays (bd81dd8, from the top's check, which paired the flops of Yosys's regrouped memories with the wrong RTL bits). The RTL of a8fd832 mends three defects found at the block's ports: same-arrival responses of a port were ordered as if a slot one to three ahead were the next one, which could stop all four response buffers, strays of several engines in consecutive cycles were lost from `ENG_STRAY`, and `hresetn` alone cleared `STATUS` bit 1. Each has a directed bench test that fails before the mend and passes after it, and the bench, coverage and mutant checks pass at 7f1eec8. The partition's sources did not change. The scripts of the cell ECO trial on the tenth pass (`runs/trials/eco_cells.tcl`, `runs/trials/eco_route.tcl`) run at 6f9ee22 on that pass's routed database, outside the build and CI.
 
-`make signoff` builds every level from a clean checkout to GDS, runs both whole `signoff` runs and the own checks. It was last run end to end from a clean checkout at 85022c3 (6 hours 2 minutes, runs/own_checks.rst, section Whole run from a clean checkout). The eleventh pass was built from an empty build folder by the same targets one after another (`make signoff-build-htb_port`, then `top-place` to `top-gds`, with the clock stage run again after its fix), its whole `signoff` runs by the commands of `signoff-htb_port` and `signoff-htb_top`, and the own checks by their make targets; `make handoff` was not run on it.
+`make signoff` builds every level from a clean checkout to GDS, runs both whole `signoff` runs and the own checks. It was last run end to end from a clean checkout at 85022c3 (6 hours 2 minutes, runs/own_checks.rst, section Whole run from a clean checkout). The eleventh pass was built from an empty build folder by the same targets one after another (`make signoff-build-htb_port`, then `top-place` to `top-gds`, with the clock stage run again after its fix), its whole `signoff` runs by the commands of `signoff-htb_port` and `signoff-htb_top`, and the own checks by their make targets; `make handoff` then wrote its 24 views of both levels from these layouts at b737e07.
 
 Two mutants of the top's whole-module draw at 7f1eec8 survive. One is the saturation of the 16-bit ECC single-error counter: the interface can raise it only by one raw write per corrected error, and a directed run that reaches saturation took 2.2 million cycles (245 s on the mutated model, against 24 s allowed a mutant run), so it is not in the bench. The other, a bit of `init_low_seen` in the reset tree, is equivalent in this design, because every partition takes the same reset register and runs an initialization pass that reads no input, so all eight `init_done` bits are equal in every cycle. One mutant of the control draw survives, the condition `half_wrap && age[c] != AGE_FULL` of the policer's age table inverted, which no bench run tells apart within its length. Each is a weakness of the bench, not a removed test. The new directed tests have weaknesses of their own: `same_arrival` catches the ordering defect in one of its 176 rounds, by one and two cycles over the bound, `full_window` catches it only in its rounds where another port's response holds the head's engine, and those rounds were shaped after the repair's change was read, and a run that chains two tests shows only the first failure. `stray_burst` reads `ENG_STRAY` 100 cycles after the last stray, a lag that the specification does not give.
 
