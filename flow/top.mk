@@ -48,8 +48,8 @@ PORT_VIEW_SPEF ?= $(PORT_RESULTS)/6_final.spef
 TOP_PORT_GDS = $(TOP_PORT_VIEWS)/htb_port.gds
 
 port-views:
-	rm -f $(TOP_PORT_LEF) $(TOP_PORT_LIBS) $(TOP_PORT_GDS)
-	$(MAKE) --no-print-directory $(TOP_PORT_LEF) $(TOP_PORT_LIBS) $(TOP_PORT_GDS)
+	rm -f $(TOP_PORT_LEF) $(TOP_PORT_LIBS) $(TOP_PORT_GDS) $(TOP_PORT_INSERTION)
+	$(MAKE) --no-print-directory $(TOP_PORT_LEF) $(TOP_PORT_LIBS) $(TOP_PORT_GDS) $(TOP_PORT_INSERTION)
 
 kit_libs = $(shell $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) print-$(1)_NLDM_LIB_FILES | sed 's/^[^:]*: *//')
 port_view_memories = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
@@ -66,6 +66,19 @@ $(TOP_PORT_VIEWS)/htb_port_%.lib: $(call content_stamp,$(PORT_STAMPS)/views,$(TO
 	  PORT_VIEW_LIBS='$(call kit_libs,$(port_view_corner_$*)) $(port_view_memories)' \
 	  openroad -exit -no_splash -threads $(TOP_CORES) $(TOP_HOOKS)/port_views.tcl > $(TOP_PORT_VIEWS)/htb_port_$*.log 2>&1 \
 	  || (tail -20 $(TOP_PORT_VIEWS)/htb_port_$*.log; exit 1)
+	test -s $@
+
+# the partition's mean register arrival below its clock pin at the slow corner, for the boundary budgets
+TOP_PORT_INSERTION = $(TOP_PORT_VIEWS)/htb_port_insertion.tcl
+$(TOP_PORT_INSERTION): $(call content_stamp,$(PORT_STAMPS)/insertion,$(TOP_HOOKS)/port_insertion.tcl)
+	test -s $(PORT_VIEW_SOURCE)
+	test -s $(PORT_VIEW_SPEF)
+	mkdir -p $(TOP_PORT_VIEWS)
+	PORT_VIEW_DB=$(PORT_VIEW_SOURCE) PORT_VIEW_SPEF=$(PORT_VIEW_SPEF) PORT_INSERTION_FILE=$@ \
+	  PORT_VIEW_SDC=$(CURDIR)/constraints/htb_port_func.sdc \
+	  PORT_VIEW_LIBS='$(call kit_libs,WC) $(port_view_memories)' \
+	  openroad -exit -no_splash -threads $(TOP_CORES) $(TOP_HOOKS)/port_insertion.tcl > $(TOP_PORT_VIEWS)/htb_port_insertion.log 2>&1 \
+	  || (tail -20 $(TOP_PORT_VIEWS)/htb_port_insertion.log; exit 1)
 	test -s $@
 
 $(TOP_PORT_LEF): $(TOP_PORT_VIEWS)/htb_port_typical.lib
@@ -131,7 +144,7 @@ $(TOP_REPORTS)/placed_congestion.log: $(TOP_RESULTS)/3_place.odb $(call content_
 # clock: trunk and H-tree by script, then the spine and hclk trees below their taps
 # The repair against the built tree runs in a second session (see htree.tcl).
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,$(TOP_STAMPS)/4_1_cts,$(TOP_HOOKS)/htree.tcl \
-  $(TOP_HOOKS)/htree_repair.tcl $(TOP_HOOKS)/place_near.tcl $(TOP_HOOKS)/clusters.tcl $(TOP_HOOKS)/lockup.tcl \
+  $(TOP_HOOKS)/htree_repair.tcl $(TOP_HOOKS)/place_near.tcl $(TOP_HOOKS)/leaf_split.tcl $(TOP_HOOKS)/clusters.tcl $(TOP_HOOKS)/lockup.tcl \
   $(CURDIR)/flow/lib/net_names.tcl $(TOP_SDC))
 	rm -f $(TOP_RESULTS)/4_0_htree_built.odb
 	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/htree.tcl RUN_LOG_NAME_STEM=4_1_cts
@@ -173,8 +186,10 @@ $(TOP_RESULTS)/5_0_held.odb: $(TOP_RESULTS)/4_cts.odb \
 	test -s $@
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_held.odb \
-  $(call content_stamp,$(TOP_STAMPS)/5_1_grt,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/global_route.tcl $(TOP_SDC))
-	TOP_SDC=$(TOP_SDC) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+  $(call content_stamp,$(TOP_STAMPS)/5_1_grt,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/global_route.tcl \
+    $(TOP_HOOKS)/boundary.tcl $(TOP_HOOKS)/slew_sizing.tcl $(TOP_SDC) $(CURDIR)/constraints/htb_port_func.sdc $(TOP_PORT_INSERTION)) \
+  | $(TOP_PORT_INSERTION)
+	TOP_SDC=$(TOP_SDC) TOP_PORT_SDC=$(CURDIR)/constraints/htb_port_func.sdc TOP_PORT_INSERTION=$(TOP_PORT_INSERTION) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $@
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(TOP_STAMPS)/5_2_route,$(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_HOOKS)/routed.tcl $(TOP_HOOKS)/detail_held.tcl $(TOP_HOOKS)/held_wires.tcl)

@@ -67,6 +67,44 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair_timing"
 
+# The partitions' boundary budgets (boundary.tcl) and the slew margin for detailed routing
+# (slew_sizing.tcl), each round of edits on new global routes.
+source [file join [file dirname [info script]] boundary.tcl]
+source [file join [file dirname [info script]] slew_sizing.tcl]
+proc reroute_edits {label} {
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  spine_taps_off 1
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt
+  spine_taps_off 0
+  estimate_parasitics -global_routing
+}
+set budget_delays [budget_windows $::env(TOP_PORT_SDC)]
+budget_report "global route" [budget_measure $budget_delays]
+for {set round 0} {$round < $::budget_rounds} {incr round} {
+  global_route -start_incremental
+  set edits [budget_round $budget_delays $round]
+  reroute_edits budget_$round
+  puts "global_route: boundary round $round, $edits edits"
+  if {!$edits} {
+    break
+  }
+}
+budget_report "after the boundary rounds" [budget_measure $budget_delays]
+
+# the library's limit on every standard cell input of the kit
+set slew_limit 320
+for {set round 0} {$round < $::slew_sizing_rounds} {incr round} {
+  global_route -start_incremental
+  set sized [slew_sizing_round $slew_limit]
+  reroute_edits slew_$round
+  puts "global_route: slew sizing round $round, $sized drivers, [sta::max_slew_violation_count] slew violations"
+  if {!$sized} {
+    break
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Hold on the global routes at both corners, in a session that has routed no net in detail. In the
 # sixth pass, in a session after the held route's detailed route, hold buffers stopped the tool in all
 # three places tried (runs/htb_top_closure.rst, Sixth pass). The margin stays at the clock stage's 10 ps:
@@ -82,6 +120,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after hold repair"
+budget_report "after hold repair" [budget_measure $budget_delays]
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

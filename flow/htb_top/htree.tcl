@@ -541,6 +541,10 @@ foreach iterm $gates {
   incr direct_buffers [llength $buffers]
 }
 puts [format "htree: %d clock gates drive their registers from the root buffer, %d buffers removed" $direct_gates $direct_buffers]
+
+# wide leaf nets shared with buffers beside their drivers (leaf_split.tcl)
+source [file join [file dirname [info script]] leaf_split.tcl]
+puts [format "htree: %d leaf nets split, %d buffers beside their drivers" {*}[leaf_split 0]]
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 
