@@ -859,7 +859,18 @@ shorter.
      - 4.0 ns of 10 ns, in ``shift`` only
 
 Every functional partition port is registered next to its pin, so each
-partition's share holds one buffer and one register. ``clk``, ``port_id``,
+partition's share holds one buffer and one register.
+
+The top is timed against the partition's view, which knows only the
+partition's own paths, so the top's flow also holds each partition input
+to the window that the partition's constraints give it. At global route it
+measures every partition input at the slow corner against its copy's mean
+register arrival, gives an input that arrives less than 10 ps after the
+window opens delay cells at its pin, and sizes up the cells on the latest
+path from a top port to an input that arrives less than 10 ps before the
+window closes, or takes out a hold buffer there that the input's hold slack
+does not need. Paths from spine registers are not sized, since they reach
+the partitions through the shared response and dispatch multiplexers. ``clk``, ``port_id``,
 ``scan_en``, ``scan_in`` and ``scan_out`` are not registered, and
 ``scan_en`` is constant in both modes. The scan ports get 4.0 ns at both
 levels, since the top's wire to a partition scan pin is short against the
@@ -910,7 +921,12 @@ partitions' mean register arrival. A column tap still early at the
 smallest size, and an early clock gate, get BUFx2 delay cells, as long as
 no register of the gate passes 590 ps. A clock gate whose registers span
 more than 200 um is cloned for each group of registers within 100 um, and
-each gate tree's root buffer is placed at its gate. One spine tap
+each gate tree's root buffer is placed at its gate. A leaf net whose
+registers span more than 30 um, number more than 24 or lie beyond 25 um of
+its driver is split: each further group of registers gets a buffer of the
+driver's cell beside the driver, on the driver's input net, since the leaf
+nets are routed as signals on M2 to M7 and a far register at the end of a
+shared leaf wire breaks the clock slew limit. One spine tap
 for the whole spine was tried first and gave 1.1 ns of insertion, since the
 spine's registers span its full length and the builder padded the free
 branches against the gated ones.

@@ -1,5 +1,5 @@
 # Leaf nets of the spine trees that clock registers over a wide area are split between the driver and
-# buffers of the same cell beside it (on the driver's own input net), each near a group of the registers.
+# buffers of the same cell beside it, on the driver's own input net, each driving a group of the registers.
 #
 # Sourced by the clock stage once the trees are built and before the registers are padded. The leaf
 # nets are routed as signals on M2 to M7, and the eleventh pass's extraction gave them about 45 ohm/um
@@ -8,8 +8,13 @@
 # clones of the order FIFO rows whose lockup latch and launching register sat 31 um from the buffer while
 # the other registers were within 16 um (78.5 to 92.7 ps), a leaf of 31 response-crossbar registers over
 # 37 um (66.1 ps), and an upper tree net that clocked two registers 60 um from its driver (70.1 ps)
-# (runs/htb_top_closure.rst, Twelfth pass). A buffer beside the driver keeps the registers at the same
-# depth of the tree.
+# (runs/htb_top_closure.rst, Twelfth pass). The worst of them read 3.1 kohm and 22.8 fF on extraction
+# for five registers, so a far group on a net of its own, from a buffer beside the driver, should see
+# only its own wire's resistance. The buffer stands beside the driver, on the
+# driver's input net, which keeps the group at the same depth of the tree and adds only an input pin to
+# that net: a first trial put the buffers at their groups' centres, where the long wires moved onto the
+# input nets, and a clock gate's clone that drove three of them gave its registers 256.9 ps of slew and
+# the latest arrival (skew over both levels 135.7 ps on estimates, against 89.2 ps on the eleventh pass).
 #
 # Needs place_near.tcl, add_buffer and the globals block and dbu of the clock stage.
 
@@ -115,13 +120,12 @@ proc leaf_split {dry_run} {
     incr nets
     foreach group $moved {
       if {!$dry_run} {
-        lassign [leaf_centre $group] x y
         foreach item $group {
           [lindex $item 0] disconnect
         }
         set name spine_leaf_$::leaf_count
         incr ::leaf_count
-        set leaf_net [add_buffer $name [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
+        set leaf_net [add_buffer $name [[$inst getMaster] getName] $driver_x $driver_y [[$inst findITerm A] getNet]]
         foreach item $group {
           [lindex $item 0] connect $leaf_net
         }
