@@ -11,15 +11,23 @@
 #
 # Here every partition input is measured at the slow corner against its copy's mean register arrival,
 # taken as the nominal arrival at the copy's clock pin (midway between early and late) plus the
-# partition's own mean below that pin (port_insertion.tcl), as in the flat check. An input earlier than its window's start
-# plus budget_margin gets delay cells in front of its pin, as long as its latest arrival and its setup
-# slack leave room; an input later than its window's end less the margin has the cells of its latest path
-# in the top sized up one step a round, as long as its hold slack stays above the hold margin.
+# partition's own mean below that pin (port_insertion.tcl), as in the flat check. An input earlier than
+# its window's start plus budget_early_margin gets a minimum delay on its data path for the stage's hold
+# repair, which adds the delay cells, as long as its latest arrival stays budget_margin inside the window
+# (insert_buffer in a session with global routes stopped the tool twice, in the placer's legalization and
+# in the router's callback); an input from a top port later than its window's end less budget_margin has
+# the cells of its latest path in the top made faster by one step a round (a faster threshold voltage
+# first, then the next size), as long as its hold slack stays above the hold margin and its earliest
+# arrival inside the window.
+#
+# The margins are asymmetric because the global routes read the host ports' paths short: on the
+# eleventh pass host_req inputs arrived up to 545 ps after the mean on its global routes and 579.4 ps at
+# sign-off, while the early side moved little (runs/htb_top_closure.rst, Twelfth pass).
 #
 # Needs the stage's two corners (slow and fast), the top's SDC, TOP_PORT_SDC and TOP_PORT_INSERTION.
 
-set ::budget_margin 10.0
-set ::budget_delay_cell BUFx2_ASAP7_75t_R
+set ::budget_margin 30.0
+set ::budget_early_margin 5.0
 set ::budget_rounds 3
 
 # input windows of the partition, {pattern min max} in order; a later line overrides an earlier one
@@ -176,12 +184,12 @@ proc budget_measure {delays} {
 
 # the rows outside their windows less the margin: {early rows} {late rows}
 proc budget_misses {rows} {
-  global budget_margin
+  global budget_margin budget_early_margin
   set early {}
   set late {}
   foreach row $rows {
     lassign $row pin copy port early_time late_time min max
-    if {$early_time < $min + $budget_margin} {
+    if {$early_time < $min + $budget_early_margin} {
       lappend early $row
     }
     if {$late_time > $max - $budget_margin} {
@@ -204,8 +212,8 @@ proc budget_report {label rows} {
       set worst_late [list [expr {$max - $late_time}] "$copy/$port" $late_time $max]
     }
   }
-  puts [format "boundary: %s, %d inputs, %d early and %d late within %.0f ps of their windows" $label [llength $rows] \
-    [llength $early] [llength $late] $::budget_margin]
+  puts [format "boundary: %s, %d inputs, %d within %.0f ps of their window's start and %d within %.0f ps of its end" \
+    $label [llength $rows] [llength $early] $::budget_early_margin [llength $late] $::budget_margin]
   puts [format "boundary: %s, earliest %s at %.1f ps (window from %s), latest %s at %.1f ps (window to %s)" $label \
     [lindex $worst_early 1] [lindex $worst_early 2] [lindex $worst_early 3] [lindex $worst_late 1] [lindex $worst_late 2] \
     [lindex $worst_late 3]]
@@ -244,41 +252,82 @@ proc budget_larger {cell} {
   return [lindex $best 1]
 }
 
-# One round: delay cells for the early inputs, one size step on the latest paths of the late ones.
+# the earliest arrival at a pin at a corner, clock latency included, in ps, or {}
+proc budget_path_delay {pin corner} {
+  set path [lindex [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 1 \
+    -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return {}
+  }
+  return [expr {[$path data_arrival_time] * 1e12}]
+}
+
+# the flow's minimum delays go again once the hold repair has met them, before the stage writes its SDC
+proc budget_release {} {
+  foreach name $::budget_min_delays {
+    unset_path_exceptions -to [get_pins $name]
+  }
+  puts "boundary: [llength $::budget_min_delays] minimum delays released"
+  set ::budget_min_delays {}
+}
+
+# the same cell at the next faster threshold voltage, or else the next larger one, or {}
+proc budget_faster {cell} {
+  if {[regexp {^(\w+)_ASAP7_75t_(R|L)$} $cell -> base vt]} {
+    set faster [expr {$vt eq "R" ? "L" : "SL"}]
+    if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_$faster]]} {
+      return ${base}_ASAP7_75t_$faster
+    }
+  }
+  return [budget_larger $cell]
+}
+
+# One round: minimum delays for the early inputs, one step faster on the latest paths of the late ones.
+# The inputs are measured on the parasitics in force (the global routes'); the cells then change on
+# placement estimates, since a first run of this stage, with the global routes' parasitics and the
+# incremental route open, spent over twelve minutes in the maze router on its first edit.
 # Returns the number of edits.
 proc budget_round {delays round} {
-  global budget_margin budget_delay_cell
+  global budget_margin budget_early_margin
   set rows [budget_measure $delays]
   lassign [budget_misses $rows] early late
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
+  estimate_parasitics -placement
   set edits 0
 
   foreach row $early {
     lassign $row pin copy port early_time late_time min max
-    set need [expr {$min + $budget_margin - $early_time}]
-    set setup [get_property $pin slack_max]
-    # one delay cell adds about 25 ps at the slow corner; each must leave the latest arrival inside the
-    # window and the setup slack above twice that
-    set room [expr {min($max - $budget_margin - $late_time, $setup eq "" ? 0 : $setup - 50.0)}]
-    set count [expr {min(int(ceil($need / 25.0)), int(floor($room / 25.0)))}]
-    if {$count < 1} {
-      puts [format "boundary: %s/%s early at %.1f ps, no room for a delay cell (latest %.1f ps, window %s to %s)" \
-        $copy $port $early_time $late_time $min $max]
+    set name [get_full_name $pin]
+    if {$name in $::budget_min_delays} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    for {set k 0} {$k < $count} {incr k} {
-      set name boundary_delay_${round}_${::budget_count}
-      incr ::budget_count
-      insert_buffer -buffer_cell $budget_delay_cell -load_pins [list $pin] -location [list $x $y] \
-        -buffer_name $name -net_name ${name}_net
+    set need [expr {$min + $budget_early_margin - $early_time}]
+    # The fast corner's requirement decides the delay, which the slow corner may then read up to half
+    # again as large, and the hold repair adds its margin: the latest arrival must stay inside the window.
+    if {$late_time + 1.5 * $need + $::env(HOLD_SLACK_MARGIN) > $max - $budget_margin} {
+      puts [format "boundary: %s early at %.1f ps, no room for delay (latest %.1f ps, window %s to %s)" \
+        $name $early_time $late_time $min $max]
+      continue
     }
-    puts [format "boundary: %s/%s early at %.1f ps (window from %s), %d delay cells" $copy $port $early_time $min $count]
-    incr edits $count
+    set slow [budget_path_delay $pin slow]
+    set fast [budget_path_delay $pin fast]
+    if {$slow eq "" || $fast eq "" || $slow <= 0.0} {
+      puts "boundary: $name early at [format %.1f $early_time] ps, no data path to delay"
+      continue
+    }
+    # A minimum delay to a pin that the view checks for hold adds its value to the hold requirement, so
+    # the value is the pin's hold slack plus the delay wanted at the fast corner, where the hold repair
+    # meets it and the cells that it adds take about fast / slow of their slow delay.
+    set hold [get_property $pin slack_min]
+    if {$hold eq ""} {
+      puts "boundary: $name early at [format %.1f $early_time] ps, no hold check to extend"
+      continue
+    }
+    set value [expr {$hold + $need * $fast / $slow}]
+    set_min_delay -to $pin [format %.1f $value]
+    lappend ::budget_min_delays $name
+    puts [format "boundary: %s early at %.1f ps (window from %s), hold slack %.1f ps, held %.1f ps later at FF" \
+      $name $early_time $min $hold [expr {$need * $fast / $slow}]]
+    incr edits
   }
 
   set clock_ports {}
@@ -305,39 +354,7 @@ proc budget_round {delays round} {
     if {![get_property $start is_port] || [get_full_name $start] in $clock_ports} {
       continue
     }
-    # A hold buffer of the flow's repair on the path goes, where the pin's hold slack less the buffer's
-    # early delay stays above the hold margin with room for the sizing.
-    set removed 0
-    foreach point_pin $pins {
-      set inst [get_cells -quiet -of_objects $point_pin]
-      if {![llength $inst] || ![regexp {^hold[0-9]+$} [get_full_name $inst]]
-          || [get_property $point_pin direction] ne "output"} {
-        continue
-      }
-      set hold [get_property $pin slack_min]
-      set delays {}
-      foreach edge {rise fall} {
-        set input [get_property [get_pins [get_full_name $inst]/A] arrival_min_$edge]
-        set output [get_property $point_pin arrival_min_$edge]
-        if {$input ne "" && $output ne ""} {
-          lappend delays [expr {$output - $input}]
-        }
-      }
-      if {$hold eq "" || ![llength $delays]
-          || $hold - [tcl::mathfunc::max {*}$delays] < $::env(HOLD_SLACK_MARGIN) + 10.0} {
-        continue
-      }
-      set name [get_full_name $inst]
-      remove_buffers [list $name]
-      incr removed
-      puts [format "boundary: %s/%s late at %.1f ps, hold buffer %s taken out (hold slack %.1f ps, buffer %.1f ps)" \
-        $copy $port $late_time $name $hold [tcl::mathfunc::max {*}$delays]]
-      break
-    }
-    if {$removed} {
-      incr edits
-      continue
-    }
+    set before [budget_arrivals $pin]
     set changed {}
     foreach point_pin $pins {
       if {[get_property $point_pin direction] ne "output" || [get_property $point_pin is_port]} {
@@ -353,7 +370,7 @@ proc budget_round {delays round} {
         continue
       }
       set cell [get_property $inst ref_name]
-      set larger [budget_larger $cell]
+      set larger [budget_faster $cell]
       if {$larger eq ""} {
         continue
       }
@@ -365,15 +382,18 @@ proc budget_round {delays round} {
       puts [format "boundary: %s/%s late at %.1f ps (window to %s), no cell on its path to size" $copy $port $late_time $max]
       continue
     }
-    # the sizes stay only while the pin's hold slack stays above the flow's hold margin
+    # the sizes stay only while the pin's hold slack stays above the flow's hold margin and its earliest
+    # arrival inside its window
     set hold [get_property $pin slack_min]
-    if {$hold ne "" && $hold < $::env(HOLD_SLACK_MARGIN)} {
+    set after [budget_arrivals $pin]
+    set early_after [expr {[llength $before] && [llength $after] ? $early_time + [lindex $after 0] - [lindex $before 0] : -1e9}]
+    if {($hold ne "" && $hold < $::env(HOLD_SLACK_MARGIN)) || $early_after < $min + $budget_early_margin} {
       foreach change $changed {
         lassign $change inst cell larger
         replace_cell $inst $cell
       }
-      puts [format "boundary: %s/%s late at %.1f ps, sizing taken back (hold %.1f ps)" $copy $port $late_time \
-        $hold]
+      puts [format "boundary: %s/%s late at %.1f ps, sizing taken back (hold %s ps, earliest %.1f ps)" $copy $port \
+        $late_time $hold $early_after]
       continue
     }
     puts [format "boundary: %s/%s late at %.1f ps (window to %s), %s" $copy $port $late_time $max \
@@ -382,4 +402,4 @@ proc budget_round {delays round} {
   }
   return $edits
 }
-set ::budget_count 0
+set ::budget_min_delays {}

@@ -67,11 +67,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair_timing"
 
+# The repaired database before the boundary and slew steps, for a look at what they change.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+
 # The partitions' boundary budgets (boundary.tcl) and the slew margin for detailed routing
 # (slew_sizing.tcl), each round of edits on new global routes.
 source [file join [file dirname [info script]] boundary.tcl]
 source [file join [file dirname [info script]] slew_sizing.tcl]
 proc reroute_edits {label} {
+  global_route -start_incremental
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   spine_taps_off 1
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt
@@ -81,7 +85,6 @@ proc reroute_edits {label} {
 set budget_delays [budget_windows $::env(TOP_PORT_SDC)]
 budget_report "global route" [budget_measure $budget_delays]
 for {set round 0} {$round < $::budget_rounds} {incr round} {
-  global_route -start_incremental
   set edits [budget_round $budget_delays $round]
   reroute_edits budget_$round
   puts "global_route: boundary round $round, $edits edits"
@@ -94,7 +97,6 @@ budget_report "after the boundary rounds" [budget_measure $budget_delays]
 # the library's limit on every standard cell input of the kit
 set slew_limit 320
 for {set round 0} {$round < $::slew_sizing_rounds} {incr round} {
-  global_route -start_incremental
   set sized [slew_sizing_round $slew_limit]
   reroute_edits slew_$round
   puts "global_route: slew sizing round $round, $sized drivers, [sta::max_slew_violation_count] slew violations"
@@ -121,6 +123,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after hold repair"
 budget_report "after hold repair" [budget_measure $budget_delays]
+budget_release
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

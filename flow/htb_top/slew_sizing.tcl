@@ -41,10 +41,14 @@ proc slew_sizing_pins {limit} {
 
 # One round: each net with a pin over the limit less the margin gets its driver one size larger.
 # Returns the number of drivers sized.
+# The pins are found on the parasitics in force (the global routes'), and the drivers sized on placement
+# estimates, as the boundary rounds do (boundary.tcl).
 proc slew_sizing_round {limit} {
   set sized [dict create]
   set missed 0
-  foreach item [slew_sizing_pins $limit] {
+  set items [slew_sizing_pins $limit]
+  estimate_parasitics -placement
+  foreach item $items {
     lassign $item pin driver
     if {[llength $driver] != 1} {
       incr missed
