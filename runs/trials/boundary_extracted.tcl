@@ -1,6 +1,6 @@
 # Trial script, not a stage of the flow: the global route stage's boundary and slew sizing steps
 # (flow/htb_top/boundary.tcl, slew_sizing.tcl) applied to a routed top and its sign-off extraction, to
-# judge them before a new pass (runs/htb_top_closure.rst, Twelfth pass). Run at 5e6cb7c on the eleventh
+# judge them before a new pass (runs/htb_top_closure.rst, Twelfth pass). Run at f05f49d on the eleventh
 # pass's final database, with signoff's SS and FF parasitics, outside the build and CI:
 #
 #   TRIAL_DB=.../6_final.odb TRIAL_SPEF_DIR=build/signoff/htb_top/parasitics \
@@ -8,8 +8,8 @@
 #   TRIAL_FAST="$(make -s -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/htb_top/config.mk print-BC_NLDM_LIB_FILES | sed 's/^[^:]*: *//')" \
 #   openroad -exit -no_splash -threads 4 runs/trials/boundary_extracted.tcl
 #
-# The parasitics stay those of the routed wires: a removed hold buffer or a larger cell is timed on the
-# old nets, and a delay cell's new net has none, so the figures only show what the steps choose.
+# The rounds switch to placement estimates, as in the stage, so every figure after the first report is
+# timed on those estimates and shows only what the steps choose, not the routed result.
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set views $root/build/htb_port/views
 define_corners slow fast
@@ -41,14 +41,18 @@ budget_report extracted $rows
 for {set round 0} {$round < $::budget_rounds} {incr round} {
   puts "trial: boundary round $round, [budget_round $delays $round] edits"
 }
+budget_report "after the boundary rounds" [budget_measure $delays]
+# the stage's hold repair then adds the delay that the minimum delays ask for
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 set rows [budget_measure $delays]
-budget_report "after the boundary rounds" $rows
+budget_report "after hold repair" $rows
 foreach row $rows {
   lassign $row pin copy port early late min max
-  if {[string match host_rsp* $port] || $early < $min + $::budget_margin} {
+  if {[string match host_rsp* $port] || $early < $min + $::budget_early_margin} {
     puts [format "trial: %s/%s early %.1f late %.1f window %s to %s" $copy $port $early $late $min $max]
   }
 }
+budget_release
 puts "trial: [llength [slew_sizing_pins 320]] nets over the slew limit less the margin"
 puts "trial: slew sizing round, [slew_sizing_round 320] drivers"
 puts "trial: [llength [slew_sizing_pins 320]] nets over the slew limit less the margin after it"
