@@ -283,15 +283,12 @@ proc budget_faster {cell} {
 }
 
 # One round: minimum delays for the early inputs, one step faster on the latest paths of the late ones.
-# The inputs are measured on the parasitics in force (the global routes'); the cells then change on
-# placement estimates, since a first run of this stage, with the global routes' parasitics and the
-# incremental route open, spent over twelve minutes in the maze router on its first edit.
-# Returns the number of edits.
+# The edits come before the incremental route is opened: a first run of this stage, with the incremental
+# route open, spent over twelve minutes in the maze router on its first edit. Returns the number of edits.
 proc budget_round {delays round} {
   global budget_margin budget_early_margin
   set rows [budget_measure $delays]
   lassign [budget_misses $rows] early late
-  estimate_parasitics -placement
   set edits 0
 
   foreach row $early {

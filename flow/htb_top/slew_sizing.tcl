@@ -41,14 +41,11 @@ proc slew_sizing_pins {limit} {
 
 # One round: each net with a pin over the limit less the margin gets its driver one size larger.
 # Returns the number of drivers sized.
-# The pins are found on the parasitics in force (the global routes'), and the drivers sized on placement
-# estimates, as the boundary rounds do (boundary.tcl).
+# The drivers are sized before the incremental route is opened, as in the boundary rounds (boundary.tcl).
 proc slew_sizing_round {limit} {
   set sized [dict create]
   set missed 0
-  set items [slew_sizing_pins $limit]
-  estimate_parasitics -placement
-  foreach item $items {
+  foreach item [slew_sizing_pins $limit] {
     lassign $item pin driver
     if {[llength $driver] != 1} {
       incr missed

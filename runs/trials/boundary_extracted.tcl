@@ -1,6 +1,6 @@
 # Trial script, not a stage of the flow: the global route stage's boundary and slew sizing steps
 # (flow/htb_top/boundary.tcl, slew_sizing.tcl) applied to a routed top and its sign-off extraction, to
-# judge them before a new pass (runs/htb_top_closure.rst, Twelfth pass). Run at f05f49d on the eleventh
+# judge them before a new pass (runs/htb_top_closure.rst, Twelfth pass). Run at 769e212 on the eleventh
 # pass's final database, with signoff's SS and FF parasitics, outside the build and CI:
 #
 #   TRIAL_DB=.../6_final.odb TRIAL_SPEF_DIR=build/signoff/htb_top/parasitics \
@@ -8,8 +8,8 @@
 #   TRIAL_FAST="$(make -s -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/htb_top/config.mk print-BC_NLDM_LIB_FILES | sed 's/^[^:]*: *//')" \
 #   openroad -exit -no_splash -threads 4 runs/trials/boundary_extracted.tcl
 #
-# The rounds switch to placement estimates, as in the stage, so every figure after the first report is
-# timed on those estimates and shows only what the steps choose, not the routed result.
+# At 769e212 the rounds switched to placement estimates, so every figure after the first report was timed
+# on those estimates and shows only what the steps choose, not the routed result.
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set views $root/build/htb_port/views
 define_corners slow fast
