@@ -352,7 +352,9 @@ pass moves these budgets by tens of ps: in the ninth pass three other
 limits were over (``disp`` outputs, ``rsp_head_slot``, ``rsp``).
 ``rsp_data`` cannot take more than about 1,050 ps, which its pin buffer and
 the response registers' setup leave at SS, so the top must deliver it
-earlier.
+earlier. The top's flow now holds the partition inputs to these windows at
+global route (Design plan, Port budgets); the table above is from a layout
+built before that step, and no layout with it has been measured yet.
 
 Scan ports
 ----------

@@ -329,6 +329,33 @@ Runs
      - 0 routing markers
      - 0
      - every failure on the pending list
+   * - top twelfth pass, clock stage (61b2b50, two sessions; eleventh pass's placement)
+     - htb_top
+     - clock tree with leaf splits (190 nets, 208 buffers), repair on estimates; skew over both levels 89.2 / 78.9 ps
+     - -0.070 (tap report)
+     - not recorded
+     - -0.008 (tap report)
+     - not routed
+     - not run
+     - not recorded
+   * - top twelfth pass, global route (f05f49d)
+     - htb_top
+     - global route with repairs, boundary and slew rounds (9 slew misses); stopped in hold repair (EST-0104)
+     - -0.020 before hold repair
+     - not recorded
+     - -0.021 before hold repair (minimum delays set)
+     - 231 tracks at the first route
+     - not run
+     - not recorded
+   * - top twelfth pass, global route (b5fa5ad)
+     - htb_top
+     - started again from the held route's database
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
 
 Partition size
 --------------
