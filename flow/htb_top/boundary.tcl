@@ -282,13 +282,21 @@ proc budget_faster {cell} {
   return [budget_larger $cell]
 }
 
-# One round: minimum delays for the early inputs, one step faster on the latest paths of the late ones.
-# The edits come before the incremental route is opened: a first run of this stage, with the incremental
-# route open, spent over twelve minutes in the maze router on its first edit. Returns the number of edits.
-proc budget_round {delays round} {
+# One round: minimum delays for the early inputs, one step faster on the latest paths of the late ones
+# (parts names which). The edits come before the incremental route is opened: a first run of this stage,
+# with the incremental route open, spent over twelve minutes in the maze router on its first edit. A cell
+# changed here by replace_cell (or swapMaster) stops any later repair_timing of the session with
+# EST-0104, so the stage makes the late side's changes after its last repair. Returns the number of edits.
+proc budget_round {delays round {parts {early late}}} {
   global budget_margin budget_early_margin
   set rows [budget_measure $delays]
   lassign [budget_misses $rows] early late
+  if {"early" ni $parts} {
+    set early {}
+  }
+  if {"late" ni $parts} {
+    set late {}
+  }
   set edits 0
 
   foreach row $early {

@@ -70,8 +70,8 @@ puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitan
 # The repaired database before the boundary and slew steps, for a look at what they change.
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 
-# The partitions' boundary budgets (boundary.tcl) and the slew margin for detailed routing
-# (slew_sizing.tcl), each round of edits on new global routes.
+# The partitions' boundary budgets (boundary.tcl): the early inputs get minimum delays that the hold
+# repair below meets.
 source [file join [file dirname [info script]] boundary.tcl]
 source [file join [file dirname [info script]] slew_sizing.tcl]
 proc reroute_edits {label} {
@@ -84,8 +84,32 @@ proc reroute_edits {label} {
 }
 set budget_delays [budget_windows $::env(TOP_PORT_SDC)]
 budget_report "global route" [budget_measure $budget_delays]
+puts "global_route: [budget_round $budget_delays 0 early] early inputs held for the hold repair"
+
+# Hold on the global routes at both corners, in a session that has routed no net in detail. In the
+# sixth pass, in a session after the held route's detailed route, hold buffers stopped the tool in all
+# three places tried (runs/htb_top_closure.rst, Sixth pass). The margin stays at the clock stage's 10 ps:
+# at 20 ps the ninth pass had 6,218 endpoints under it, which the repair takes one by one at about 30 a
+# minute, and -max_iterations did not stop it (runs/htb_top_closure.rst, Ninth pass, global route).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+spine_taps_off 1
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_hold.rpt
+spine_taps_off 0
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after hold repair"
+budget_report "after hold repair" [budget_measure $budget_delays]
+budget_release
+
+# After the last repair of the session (see boundary.tcl): the late port paths made faster, then the
+# slew margin for detailed routing (slew_sizing.tcl), each round of edits on new global routes. The late
+# rounds check each changed input's hold slack; the sized drivers' effect on hold is only reported, by
+# the worst hold slack after them, since no repair may follow in this session.
 for {set round 0} {$round < $::budget_rounds} {incr round} {
-  set edits [budget_round $budget_delays $round]
+  set edits [budget_round $budget_delays $round late]
   reroute_edits budget_$round
   puts "global_route: boundary round $round, $edits edits"
   if {!$edits} {
@@ -106,24 +130,7 @@ for {set round 0} {$round < $::slew_sizing_rounds} {incr round} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-# Hold on the global routes at both corners, in a session that has routed no net in detail. In the
-# sixth pass, in a session after the held route's detailed route, hold buffers stopped the tool in all
-# three places tried (runs/htb_top_closure.rst, Sixth pass). The margin stays at the clock stage's 10 ps:
-# at 20 ps the ninth pass had 6,218 endpoints under it, which the repair takes one by one at about 30 a
-# minute, and -max_iterations did not stop it (runs/htb_top_closure.rst, Ninth pass, global route).
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
-global_route -start_incremental
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-spine_taps_off 1
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_hold.rpt
-spine_taps_off 0
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after hold repair"
-budget_report "after hold repair" [budget_measure $budget_delays]
-budget_release
+report_tns -min -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
