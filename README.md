@@ -53,7 +53,7 @@ Closed: the partition is signed off. Its whole `signoff` run on the build for th
 
 Open at the top: the top is not signed off. Its eleventh pass (runs/htb_top_closure.rst, Eleventh pass) passes routing, DRC, LVS and levels, meets hold at every corner and port skew (58.3 ps), and leaves open setup -0.034 ns on 148 endpoints (18 in the response allocation, which the repair lengthened, 128 from the engine response inputs to the buffer entries and 2 partition scan inputs), 38 slew pins at SS, clock slew 92.7 ps on 29 lockup-latch clock pins and IR 4.12% / 4.20% (grid unchanged). Flat timing leaves setup -101.6 ps at SS (the first scan flops of two partitions), insertion 658.9 ps and skew over both levels 112.7 ps at SS and 101.1 ps at FF, and the partition budgets fail in four limits. Every miss stands in `signoff/pending` with its figure and cause, beside the earlier passes' figures.
 
-The top's flow now carries a change at the traced cause of each of three misses that were worse in the eleventh pass than in the tenth (runs/htb_top_closure.rst, Twelfth pass): the clock stage splits wide leaf nets onto buffers beside their drivers (clock slew), and the global route stage measures every partition input against its window in the partition's constraints, asking its hold repair for delay at early inputs and making late port paths faster (partition budgets), and sizes up the driver of every net over the slew limit less 35% (slew pins). The layout of this flow (flow of b5fa5ad, the twelfth pass) has not reached sign-off, so the top's figures above and in `signoff/pending` are still the eleventh pass's. The trial of these steps on the eleventh pass's sign-off layout (`runs/trials/boundary_extracted.tcl`) runs at 769e212, outside the build and CI.
+The top's flow now carries a change at the traced cause of each of three misses that were worse in the eleventh pass than in the tenth (runs/htb_top_closure.rst, Twelfth pass): the clock stage splits wide leaf nets onto buffers beside their drivers (clock slew), and the global route stage measures every partition input against its window in the partition's constraints, asking its hold repair for delay at early inputs and making late port paths faster (partition budgets), and sizes up the driver of every net over the slew limit less 35% (slew pins). The layout of this flow (flow of e093885, the twelfth pass) has not reached sign-off, so the top's figures above and in `signoff/pending` are still the eleventh pass's. The trial of these steps on the eleventh pass's sign-off layout (`runs/trials/boundary_extracted.tcl`) runs at 769e212, outside the build and CI.
 
 The ECO stage makes threshold-voltage swaps only, and hold and slew are repaired at global route, since the installed detailed router stopped with `DRT-1231` on untouched scan-enable pins whenever an ECO's new cells were routed on this top (row `eco/route` in `signoff/pending`; runs/htb_top_closure.rst, Routing ECO on the trial's routed top and Cell ECO on the tenth pass). The clock stage runs its repair against the built tree in a second session, because `repair_design` in the session that built the tree stopped with a segmentation fault on the repaired RTL's layout.
 
