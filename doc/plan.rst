@@ -865,12 +865,14 @@ The top is timed against the partition's view, which knows only the
 partition's own paths, so the top's flow also holds each partition input
 to the window that the partition's constraints give it. At global route it
 measures every partition input at the slow corner against its copy's mean
-register arrival, gives an input that arrives less than 10 ps after the
-window opens delay cells at its pin, and sizes up the cells on the latest
-path from a top port to an input that arrives less than 10 ps before the
-window closes, or takes out a hold buffer there that the input's hold slack
-does not need. Paths from spine registers are not sized, since they reach
-the partitions through the shared response and dispatch multiplexers. ``clk``, ``port_id``,
+register arrival. An input that arrives less than 5 ps after its window
+opens gets a minimum delay that the stage's hold repair meets with delay
+cells; the cells on the latest path from a top port to an input that
+arrives less than 30 ps before its window closes take a faster threshold
+voltage or the next size after that repair, as long as the input's hold
+slack and its window's start hold. Paths from spine registers are not
+sized, since they reach the partitions through the shared response and
+dispatch multiplexers. ``clk``, ``port_id``,
 ``scan_en``, ``scan_in`` and ``scan_out`` are not registered, and
 ``scan_en`` is constant in both modes. The scan ports get 4.0 ns at both
 levels, since the top's wire to a partition scan pin is short against the
