@@ -1,3 +1,8 @@
+foreach name {TOP_SDC TOP_PORT_SDC TOP_PORT_INSERTION} {
+  if {![info exists ::env($name)]} {
+    error "eco: $name is not set"
+  }
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -92,6 +97,20 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set_dont_touch [get_cells $restored]
 }
+# Slew by threshold voltage on the routed wires (eco_slew.tcl), checked against hold and the partition
+# inputs' windows (boundary.tcl).
+source [file join [file dirname [info script]] boundary.tcl]
+source [file join [file dirname [info script]] eco_slew.tcl]
+set budget_delays [budget_windows $::env(TOP_PORT_SDC)]
+budget_report "before the slew swaps" [budget_measure $budget_delays]
+for {set round 1} {$round <= $::eco_slew_rounds} {incr round} {
+  set swapped [eco_slew_round $budget_delays]
+  eco_report "round $round of slew swaps, $swapped drivers"
+  if {!$swapped} {
+    break
+  }
+}
+budget_report "after the slew swaps" [budget_measure $budget_delays]
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "eco: the threshold voltage swaps changed the number of cells"
 }
