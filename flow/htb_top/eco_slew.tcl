@@ -4,7 +4,7 @@
 # routing lays some of them longer still, and the ECO can change no cell's size on the routed wires.
 # A faster threshold voltage keeps the cell's layout and lowers its output transition: on the eleventh
 # pass 29 of the 38 pins over the limit at SS were driven by buffers at the low threshold
-# voltage (runs/htb_top_closure.rst, Twelfth pass). Each driver of a standard cell input over the limit
+# voltage (runs/htb_top_closure.rst, Twelfth pass). Each driver of an input over the limit
 # goes to the super-low threshold voltage, unless its hold slack at the fast corner or the earliest
 # arrival at a partition input that it reaches would fall under its margin; a swap that does so after the
 # fact is taken back.
@@ -16,8 +16,9 @@ set ::eco_slew_limit 320
 set ::eco_slew_rounds 2
 set ::eco_slew_kept [dict create]
 
-# {load driver} for each net with a standard cell input over the limit at the worst corner; the
-# partitions' and macros' pins have no limit of their own in their views
+# {load driver} for each net with an input over the limit at the worst corner. A partition's pins
+# count: its view sets no limit of its own, though each drives an input buffer of the partition (on the
+# eleventh pass 277 of them were over the limit at SS, up to 550 ps, which no check of the top reads).
 proc eco_slew_loads {limit} {
   set found {}
   foreach net [get_nets -quiet *] {
@@ -29,14 +30,9 @@ proc eco_slew_loads {limit} {
         lappend driver $pin
       } elseif {$direction eq "input"} {
         set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $limit || ($worst ne "" && $slew <= [lindex $worst 1])} {
-          continue
+        if {$slew ne "" && $slew > $limit && ($worst eq "" || $slew > [lindex $worst 1])} {
+          set worst [list $pin $slew]
         }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[[$inst getMaster] isBlock]} {
-          continue
-        }
-        set worst [list $pin $slew]
       }
     }
     if {$worst ne "" && [llength $driver] == 1} {
@@ -87,7 +83,15 @@ proc eco_slew_round {delays} {
   }
   set swapped [dict create]
   set held 0
-  foreach item [eco_slew_loads $::eco_slew_limit] {
+  set loads [eco_slew_loads $::eco_slew_limit]
+  set at_partitions 0
+  foreach item $loads {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects [lindex $item 0]]] getMaster] isBlock]} {
+      incr at_partitions
+    }
+  }
+  puts "eco_slew: [llength $loads] nets with an input over the limit, $at_partitions of them worst at a partition or macro pin"
+  foreach item $loads {
     lassign $item load out
     set inst [get_cells -of_objects $out]
     set name [get_full_name $inst]
