@@ -198,15 +198,16 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,$(
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO on the routed database against extracted parasitics (eco_extract.tcl): setup, then slew, by
-# threshold voltage swaps (eco_slew.tcl, checked against hold and the partition inputs' windows), chosen
+# ECO on the routed database against extracted parasitics (eco_extract.tcl): setup, then slew, then hold,
+# by threshold voltage swaps (eco_slew.tcl, checked against hold and the partition inputs' windows;
+# eco_hold.tcl, checked against setup), chosen
 # in one session (eco.tcl) and made on the routed wires in another (eco_apply.tcl).
 # With TOP_ECO=0 the routed database goes on unchanged, which the run's record must state.
 TOP_ECO ?= 1
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb \
   $(call content_stamp,$(TOP_STAMPS)/5_4_eco,$(TOP_HOOKS)/eco_extract.tcl $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_apply.tcl $(CURDIR)/flow/lib/net_names.tcl $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/route.mk $(TOP_HOOKS)/detail_route.mk $(TOP_SDC) \
-    $(TOP_HOOKS)/eco_slew.tcl $(TOP_HOOKS)/boundary.tcl $(CURDIR)/constraints/htb_port_func.sdc $(TOP_PORT_INSERTION)) \
+    $(TOP_HOOKS)/eco_slew.tcl $(TOP_HOOKS)/eco_hold.tcl $(TOP_HOOKS)/boundary.tcl $(CURDIR)/constraints/htb_port_func.sdc $(TOP_PORT_INSERTION)) \
   | $(TOP_PORT_INSERTION)
 ifeq ($(TOP_ECO),0)
 	cp $(TOP_RESULTS)/5_route.odb $@

@@ -111,6 +111,17 @@ for {set round 1} {$round <= $::eco_slew_rounds} {incr round} {
   }
 }
 budget_report "after the slew swaps" [budget_measure $budget_delays]
+
+# Hold by threshold voltage on the routed wires (eco_hold.tcl), checked against setup.
+source [file join [file dirname [info script]] eco_hold.tcl]
+for {set round 1} {$round <= $::eco_hold_rounds} {incr round} {
+  set swapped [eco_hold_round]
+  eco_report "round $round of hold swaps, $swapped cells"
+  if {!$swapped} {
+    break
+  }
+}
+budget_report "after the hold swaps" [budget_measure $budget_delays]
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "eco: the threshold voltage swaps changed the number of cells"
 }

@@ -15,6 +15,7 @@
 set ::eco_slew_limit 320
 set ::eco_slew_rounds 2
 set ::eco_slew_kept [dict create]
+set ::eco_slew_done [dict create]
 
 # {load driver} for each net with an input over the limit at the worst corner. A partition's pins
 # count: its view sets no limit of its own, though each drives an input buffer of the partition (on the
@@ -150,6 +151,9 @@ proc eco_slew_round {delays} {
     dict unset swapped $name
     dict set ::eco_slew_kept $name 1
     incr back
+  }
+  foreach name [dict keys $swapped] {
+    dict set ::eco_slew_done $name 1
   }
   puts [format "eco_slew: %d drivers to the super-low threshold voltage, %d left for hold, %d swapped back" \
     [dict size $swapped] $held $back]
