@@ -241,8 +241,8 @@ Each partition copy sees its own boundary timing. ``make
 partition-budgets`` reads the flat timing at SS of the routed top and
 writes, for each copy, the arrival at each input pin group and the required
 time at each output pin group, relative to that copy's clock arrival, as
-one budget SDC per copy. On the eleventh pass's signoff layout (flat timing
-at SS on the repaired RTL, flow of 20be33d, partition of 20be33d) the
+one budget SDC per copy. On the twelfth pass's signoff layout (flat timing
+at SS on the repaired RTL, flow of 5637714, partition of 20be33d) the
 tightest copy of each group reads (ps; "partition" is the partition's own
 ``func`` constraint, which the partition's sign-off reads; its flow times
 each limit 10 ps harder):
@@ -258,103 +258,103 @@ each limit 10 ps harder):
      - partition min
    * - ``host_req_*``
      - input
-     - 579.4 (u_port0)
+     - 578.0 (u_port5)
      - 580
-     - -27.9 (u_port3)
+     - -22.6 (u_port2)
      - -30
    * - ``host_req_*``
      - output
-     - 442.6 (u_port2)
+     - 440.8 (u_port2)
      - 470
-     - 80.4 (u_port4)
+     - 82.0 (u_port0)
      - 0
    * - ``host_rsp_*``
      - input
-     - 617.1 (u_port4)
+     - 571.6 (u_port5)
      - 545
-     - 56.5 (u_port3)
+     - 35.1 (u_port3)
      - 0
    * - ``host_rsp_*``
      - output
-     - 528.3 (u_port3)
+     - 521.4 (u_port2)
      - 535
-     - 80.8 (u_port4)
+     - 83.3 (u_port0)
      - 0
    * - ``disp_*``
      - input
-     - 424.6 (u_port3)
+     - 457.9 (u_port3)
      - 706
-     - 20.7 (u_port0)
+     - 36.2 (u_port2)
      - 30
    * - ``disp_*``
      - output
-     - 631.3 (u_port4)
+     - 692.6 (u_port4)
      - 710
-     - 24.3 (u_port2)
+     - 25.9 (u_port4)
      - 0
    * - ``rsp_*``
      - input
-     - 1102.8 (u_port0)
+     - 1102.9 (u_port0)
      - 1050
-     - 78.3 (u_port7)
+     - 117.0 (u_port7)
      - 110
    * - ``rsp_head_slot``
      - output
-     - 912.1 (u_port0)
+     - 951.6 (u_port0)
      - 990
-     - 145.6 (u_port3)
+     - 136.3 (u_port3)
      - 0
    * - ``init_done``
      - output
-     - 370.1 (u_port7)
+     - 387.4 (u_port7)
      - 600
-     - 54.7 (u_port1)
+     - 55.5 (u_port1)
      - 0
    * - ``cfg_*``
      - input
-     - 654.1 (u_port7)
+     - 603.2 (u_port7)
      - 706
-     - 20.2 (u_port0)
+     - 31.2 (u_port1)
      - 5
    * - ``cfg_*``
      - output
-     - 678.2 (u_port7)
+     - 641.5 (u_port3)
      - 735
-     - 74.2 (u_port5)
+     - 71.5 (u_port5)
      - 0
    * - ``rst_n``
      - input
-     - 792.8 (u_port7)
+     - 693.6 (u_port7)
      - 840
-     - 146.3 (u_port0)
+     - 138.9 (u_port0)
      - 30
    * - scan
      - input
-     - 4447.5 (u_port3)
+     - 4440.7 (u_port3)
      - 5000
-     - 32.0 (u_port4)
+     - 52.0 (u_port4)
      - 10
    * - scan
      - output
-     - 4428.7 (u_port7)
+     - 4402.7 (u_port3)
      - 5000
-     - 173.2 (u_port4)
+     - 164.5 (u_port4)
      - 0
 
-Open: the partition's constraints are kinder than the tightest copy in four
-of these limits, so the script fails: ``disp`` inputs at their minimum
-(20.7 ps on ``u_port0`` against 30), ``host_rsp_tready`` (617.1 against
-545) and ``rsp`` inputs at both ends (1,102.8 ps on ``u_port0`` against
-1,050, and 78.3 ps on ``u_port7`` against 110). The partition's constraints
-were set from the eighth pass and the trial on its placement
-(runs/htb_port_route.rst, Boundary budgets and port nets), and each top
-pass moves these budgets by tens of ps: in the ninth pass three other
-limits were over (``disp`` outputs, ``rsp_head_slot``, ``rsp``).
-``rsp_data`` cannot take more than about 1,050 ps, which its pin buffer and
-the response registers' setup leave at SS, so the top must deliver it
-earlier. The top's flow now holds the partition inputs to these windows at
-global route (Design plan, Port budgets); the table above is from a layout
-built before that step, and no layout with it has been measured yet.
+Open: the partition's constraints are kinder than the tightest copy in two
+of these limits, so the script fails: ``host_rsp_tready`` (571.6 ps on
+``u_port5`` against 545) and ``rsp`` inputs at their maximum (1,102.9 ps on
+``u_port0`` against 1,050). Every minimum-side limit is met. The
+partition's constraints were set from the eighth pass and the trial on its
+placement (runs/htb_port_route.rst, Boundary budgets and port nets), and
+each top pass moves these budgets by tens of ps. ``rsp_data`` cannot take
+more than about 1,050 ps, which its pin buffer and the response registers'
+setup leave at SS, so the top must deliver it earlier; the late
+``rsp_data`` inputs start at spine registers, and the global route stage's
+boundary step (Design plan, Port budgets) makes faster only the paths
+from the top's ports. ``host_rsp_tready`` arrives later at sign-off
+(571.6 ps on ``u_port5``) than the step measured on the global routes
+before its last round (542.7 ps).
 
 Scan ports
 ----------

@@ -492,3 +492,40 @@ wrote the views of both levels from these final databases and signoff
 parasitics::
 
     handoff: 24 views from b737e076c1d39b92475838056fb06631291df390
+
+Twelfth pass
+------------
+
+On the twelfth pass's signoff layout (``build/signoff/htb_top`` of the run
+at 5637714, with the partition's signoff layout of its run at 90040f2,
+unchanged since 20be33d), run at 5637714::
+
+    flat_timing: slow setup WNS -80.0 ps TNS -2102.7 ps, hold WNS 19.7 ps TNS 0.0 ps
+    flat_timing: slow insertion delay 670.7 ps, skew 129.2 ps over both levels
+    flat_timing: fast setup WNS 175.0 ps TNS 0.0 ps, hold WNS -1.4 ps TNS -1.4 ps
+    flat_timing: fast insertion delay 461.7 ps, skew 104.0 ps over both levels
+    flat_timing: shift_slow setup WNS 873.5 ps TNS 0.0 ps, hold WNS 19.7 ps TNS 0.0 ps
+    flat_timing: shift_fast setup WNS 1012.4 ps TNS 0.0 ps, hold WNS -1.4 ps TNS -1.4 ps
+    tap arrival spread: 13.5 ps (limit 20)        (slow, SS.spef)
+    tap arrival spread: 12.1 ps (limit 20)        (fast, FF.spef)
+    scan_shift: PASS htb_port, 4 chains hold all 4621 scan flops
+    scan_shift: PASS htb_top, 42 chains hold all 45864 scan flops
+    targets: htb_top hold_buffers 5.31% of cell area (6395 buffers, 467.6 um2) (limit under 10%)
+    targets: htb_top slvt 8.8% of cells (5258 of 59728) (limit at most 25%)
+    targets: PASS htb_top
+    targets: PASS htb_port
+    four_state: PASS htb_top, 99 control signals known in 779 samples after reset
+
+Flat setup at SS, insertion at SS, skew at both corners and hold at FF in
+both modes fail. The hold miss at FF is the one that signoff reads at the
+top (``released_entries[16]/SI`` behind ``fresh_slot[0]/QN`` of response
+buffer 3, -1.4 ps), so flat hold no longer passes as it did in the
+eleventh pass; insertion (670.7 against 658.9 ps) and skew (129.2 / 104.0
+against 112.7 / 101.1 ps) are worse, set by spine registers behind the
+clock stage's leaf split (runs/htb_top_closure.rst, Twelfth pass).
+``make partition-budgets`` rewrote ``runs/partition_budgets.rst`` and fails
+in two limits, ``host_rsp_tready`` at its maximum (571.6 ps on
+``u_port5`` against 545) and the ``rsp`` inputs at theirs (1,102.9 ps on
+``u_port0/rsp_data[26]`` against 1,050); every minimum-side limit is met.
+The four-state run read the synthesized netlists, which did not change.
+``make handoff`` was not run on this layout.

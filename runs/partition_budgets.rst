@@ -12,99 +12,99 @@
      - tightest copy
    * - cfg
      - input
-     - 654.1
+     - 603.2
      - 706
-     - 20.2
+     - 31.2
      - 5
-     - u_port7, u_port0
+     - u_port7, u_port1
    * - cfg
      - output
-     - 678.2
+     - 641.5
      - 735
-     - 74.2
+     - 71.5
      - 0
-     - u_port7, u_port5
+     - u_port3, u_port5
    * - disp
      - input
-     - 424.6
+     - 457.9
      - 706
-     - 20.7
+     - 36.2
      - 30
-     - u_port3, u_port0
+     - u_port3, u_port2
    * - disp
      - output
-     - 631.3
+     - 692.6
      - 710
-     - 24.3
+     - 25.9
      - 0
-     - u_port4, u_port2
+     - u_port4, u_port4
    * - host_req
      - input
-     - 579.4
+     - 578.0
      - 580
-     - -27.9
+     - -22.6
      - -30
-     - u_port0, u_port3
+     - u_port5, u_port2
    * - host_req
      - output
-     - 442.6
+     - 440.8
      - 470
-     - 80.4
+     - 82.0
      - 0
-     - u_port2, u_port4
+     - u_port2, u_port0
    * - host_rsp
      - input
-     - 617.1
+     - 571.6
      - 545
-     - 56.5
+     - 35.1
      - 0
-     - u_port4, u_port3
+     - u_port5, u_port3
    * - host_rsp
      - output
-     - 528.3
+     - 521.4
      - 535
-     - 80.8
+     - 83.3
      - 0
-     - u_port3, u_port4
+     - u_port2, u_port0
    * - init_done
      - output
-     - 370.1
+     - 387.4
      - 600
-     - 54.7
+     - 55.5
      - 0
      - u_port7, u_port1
    * - rsp
      - input
-     - 1102.8
+     - 1102.9
      - 1050
-     - 78.3
+     - 117.0
      - 110
      - u_port0, u_port7
    * - rsp_head_slot
      - output
-     - 912.1
+     - 951.6
      - 990
-     - 145.6
+     - 136.3
      - 0
      - u_port0, u_port3
    * - rst_n
      - input
-     - 792.8
+     - 693.6
      - 840
-     - 146.3
+     - 138.9
      - 30
      - u_port7, u_port0
    * - scan
      - input
-     - 4447.5
+     - 4440.7
      - 5000
-     - 32.0
+     - 52.0
      - 10
      - u_port3, u_port4
    * - scan
      - output
-     - 4428.7
+     - 4402.7
      - 5000
-     - 173.2
+     - 164.5
      - 0
-     - u_port7, u_port4
+     - u_port3, u_port4

@@ -349,13 +349,58 @@ Runs
      - not recorded
    * - top twelfth pass, global route (b5fa5ad)
      - htb_top
-     - started again from the held route's database
+     - started again from the held route's database, stopped before its hold repair
      - not recorded
      - not recorded
      - not recorded
      - not recorded
      - not run
      - not recorded
+   * - top twelfth pass, global route (e093885; first run ended by the machine's stop, second started at 90040f2)
+     - htb_top
+     - global route with repairs, 3 early inputs held, boundary rounds of 64, 18 and 19 edits, slew rounds (9 slew misses)
+     - -0.020
+     - not recorded
+     - +0.010
+     - 231 tracks at the first route
+     - not run
+     - not recorded
+   * - top twelfth pass, detailed route, first ECO and final stage (8b85c1d)
+     - htb_top
+     - GDS; 3 router violations; 618 threshold-voltage swaps (setup and slew)
+     - +0.000 (flow extraction)
+     - 0 (flow extraction)
+     - -0.028 (flow extraction, scan_en free)
+     - 3 router violations
+     - not run
+     - not recorded
+   * - top twelfth pass, whole signoff of the first ECO (8b85c1d, not recorded)
+     - htb_top
+     - whole signoff (12 jobs): SIGNOFF FAIL, routing fails
+     - -0.037
+     - -0.30
+     - -0.005 at FF (3 endpoints)
+     - 3 routing markers
+     - 0
+     - slew 15 / 14 / 14 pins, clock slew 79.3 ps
+   * - top twelfth pass, second ECO and final stage (5637714)
+     - htb_top
+     - GDS; 635 threshold-voltage swaps (setup, slew and hold)
+     - +0.000 (flow extraction)
+     - 0 (flow extraction)
+     - -0.016 (flow extraction, scan_en free)
+     - 3 router violations
+     - not run
+     - 59,728 cells, 8,809.7 um2
+   * - top twelfth pass, whole signoff (5637714)
+     - htb_top
+     - whole signoff (32 minutes at -j 12): SIGNOFF FAIL, 24 checks pass, routing fails
+     - -0.037
+     - -0.30
+     - -0.0014 at FF (1 endpoint)
+     - 3 routing markers
+     - 0
+     - every other failure on the pending list
 
 Partition size
 --------------

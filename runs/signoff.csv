@@ -19,16 +19,16 @@ htb_top,bench_cycles,4898
 htb_top,bench_dispatched_per_cycle,3.976
 htb_top,bench_policed_per_cycle,8
 htb_top,bench_responses_per_cycle,3.973
-htb_top,cell_area_um2,8653.55
+htb_top,cell_area_um2,8809.67
 htb_top,core_area_um2,118623
 htb_top,die_area_um2,119414
 htb_top,excepted_endpoints,490
 htb_top,exceptions,18
-htb_top,hold_slack_ns,0.001019
+htb_top,hold_slack_ns,-0.001405
 htb_top,max_delays_ns,7.676
 htb_top,period_ns,1.176
-htb_top,power_mw,492.665
-htb_top,setup_slack_ns,-0.033726
+htb_top,power_mw,493.689
+htb_top,setup_slack_ns,-0.037201
 htb_top,synth_cells,41777
 htb_top,timed_endpoints,46722
-htb_top,wire_length_um,1.35241e+06
+htb_top,wire_length_um,1.35622e+06
